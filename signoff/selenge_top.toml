@@ -1,0 +1,38 @@
+# ============================================================================
+# selenge_top.toml : sign-off configuration of the top level
+# ============================================================================
+
+include = "signoff/selenge_top.limits.toml"
+design  = "designs/selenge_top.json"
+
+# ----------------------------------------------------------------------------
+# Built files
+# ----------------------------------------------------------------------------
+
+[files]
+synth = "build/selenge_top/results/asap7/selenge_top/base/1_synth.v"
+odb   = "build/selenge_top/results/asap7/selenge_top/base/6_final.odb"
+gds   = "build/selenge_top/results/asap7/selenge_top/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/selenge_top.sdc"]
+vars = { SELENGE_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/selenge_top.sdc"]
+vars = { SELENGE_MODE = "shift" }
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# The kit ships this register file with a model whose ports differ from its LEF.
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.v"]
