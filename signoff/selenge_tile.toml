@@ -10,7 +10,7 @@ design  = "designs/selenge_tile.json"
 # ----------------------------------------------------------------------------
 
 [files]
-synth = "build/selenge_tile/results/asap7/selenge_tile/base/1_synth.v"
+synth = "build/selenge_tile/results/asap7/selenge_tile/base/1_2_yosys.v"
 odb   = "build/selenge_tile/results/asap7/selenge_tile/base/6_final.odb"
 gds   = "build/selenge_tile/results/asap7/selenge_tile/base/6_final.gds"
 
@@ -21,12 +21,10 @@ gds   = "build/selenge_tile/results/asap7/selenge_tile/base/6_final.gds"
 [[mode]]
 name = "func"
 sdc  = ["constraints/selenge_tile.sdc"]
-vars = { SELENGE_MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/selenge_tile.sdc"]
-vars = { SELENGE_MODE = "shift" }
 
 # ----------------------------------------------------------------------------
 # Macros of the surrounding bench
@@ -36,3 +34,25 @@ vars = { SELENGE_MODE = "shift" }
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.v"]
+
+# ----------------------------------------------------------------------------
+# Port budgets of the spine interface
+# ----------------------------------------------------------------------------
+
+# Every spine-tile path is registered at both ends, with 500 ps outside the tile.
+[[timing.port]]
+name     = "*"
+modes    = ["func"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver   = "BUFx2_ASAP7_75t_R"
+load_ff  = 5
+
+# Scan shift: half the 10 ns period on every port.
+[[timing.port]]
+name     = "*"
+modes    = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver   = "BUFx2_ASAP7_75t_R"
+load_ff  = 5

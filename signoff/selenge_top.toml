@@ -10,7 +10,7 @@ design  = "designs/selenge_top.json"
 # ----------------------------------------------------------------------------
 
 [files]
-synth = "build/selenge_top/results/asap7/selenge_top/base/1_synth.v"
+synth = "build/selenge_top/results/asap7/selenge_top/base/1_2_yosys.v"
 odb   = "build/selenge_top/results/asap7/selenge_top/base/6_final.odb"
 gds   = "build/selenge_top/results/asap7/selenge_top/base/6_final.gds"
 
@@ -21,12 +21,10 @@ gds   = "build/selenge_top/results/asap7/selenge_top/base/6_final.gds"
 [[mode]]
 name = "func"
 sdc  = ["constraints/selenge_top.sdc"]
-vars = { SELENGE_MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/selenge_top.sdc"]
-vars = { SELENGE_MODE = "shift" }
 
 # ----------------------------------------------------------------------------
 # Macros

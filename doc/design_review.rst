@@ -1,0 +1,146 @@
+.. ===========================================================================
+.. design_review.rst : findings of the architecture review and fixes
+.. ===========================================================================
+
+=========================
+Selenge-MAP Design Review
+=========================
+
+
+1. Scope
+========
+
+The plan of Selenge-MAP was reviewed against its requirements before any
+design work. The review worked concrete cases through the plan step by step
+and kept only faults that it could show with a failing case. The revised plan
+was reviewed again in the same way, and the architecture changes made while
+fixing it were recorded as findings with their own failing cases.
+
+The findings carry three prefixes. R marks a finding of the first review, S a
+finding of the second review, and D a change to the plan that no review
+finding required but that has its own failing case. The fixes are part of the
+Selenge-MAP Specification.
+
+
+2. Findings
+===========
+
+The table below gives each finding with its failing case, its severity, the
+fix, and the bench run or flow stage that covers it. A serious finding breaks
+the function, the throughput or a target, and a minor one costs margin or
+leaves a case unhandled.
+
++-----+------------------+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+| ID  | Finding          | Failing case                                 | Severity | Fix or reason for none                       | Covered by                 |
++=====+==================+==============================================+==========+==============================================+============================+
+| R1  | LLR reorder      | Eight tiles emit 6.92 LLR pairs a cycle on   | serious  | A 60-bit gathering register of six positions | test=workload              |
+|     | write bandwidth  | average. Six macros written one pair at a    |          | for each tile lane, masked word writes (at   | (cycles_per_4096),         |
+|     |                  | time take 6. That leaves 544 pairs over in   |          | most 2 a cycle), 16 segment slots in three   | test=backpressure          |
+|     |                  | each period of 592 cycles, and the stall     |          | bank pairs with at most three writers a      |                            |
+|     |                  | throttles the block to 683 cycles or more    |          | bank, and a pair queue for each tile counted |                            |
+|     |                  | per 4,096 symbols.                           |          | in the stall reserve.                        |                            |
++-----+------------------+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+| R2  | Modulo compare   | With a branch range of 200, two +3 symbols   | serious  | Bound the compared sums, not the state       | model assertion on all     |
+|     | bound set on the | give state and branch differences of 150     |          | metrics, with a branch range G that keeps    | cases, test=saturation     |
+|     | wrong quantity   | each. The candidate difference of 300 reads  |          | each compare within 255 (G = 123 after D1).  |                            |
+|     |                  | as -212 in 9 bits, and the compare keeps the |          | The reference model asserts the bound at     |                            |
+|     |                  | wrong path.                                  |          | each compare.                                |                            |
++-----+------------------+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+| R3  | Stall decision   | A hold that is false at c still lets edges   | serious  | Each hold reserves four enabled edges. The   | test=stalls,               |
+|     | takes effect one | c+1 to c+4 advance. A lane with one sample   |          | feeder holds below two samples ahead in      | test=backpressure, stall   |
+|     | edge later than  | ahead loads an unwritten sample at c+4, and  |          | either stream of a running lane, and         | bound on the workload with |
+|     | counted          | 16 free pairs at c receive 26 pairs by c+4.  |          | llr_reorder counts the reserve in its slot   | stalls                     |
+|     |                  |                                              |          | and queue conditions.                        |                            |
++-----+------------------+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+| R4  | Late operand     | An update tagged s arrives three cycles      | serious  | State the latest arrival at the ports (the   | test=operands              |
+|     | update waits 255 | before the run start of s. The lane takes    |          | cut-off beat of s), start s no earlier than  |                            |
+|     | segments         | the old set, and the tag matches again only  |          | 32 cycles after that beat, retag a late      |                            |
+|     |                  | at segment s+256, 9,472 cycles later, while  |          | update to the next segment with a sticky     |                            |
+|     |                  | the entry blocks the queue.                  |          | bit, and set another sticky bit when the     |                            |
+|     |                  |                                              |          | queue is full.                               |                            |
++-----+------------------+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+| R5  | Broadcast        | stall_q is set two edges before a run start. | serious  | Load the broadcast register on step_en at    | test=stalls, test=operands |
+|     | switched during  | The tile's input register is held before it  |          | the same enabled edge as fd_start, and let   |                            |
+|     | a stall          | takes fd_start, the broadcast switches to    |          | the derivation run freely into a staging     |                            |
+|     |                  | the next segment's set, and the lane copies  |          | register.                                    |                            |
+|     |                  | that set when the stall ends.                |          |                                              |                            |
++-----+------------------+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+| R6  | Top cell count   | The lane-stream buffers and their six-way    | serious  | Return reads on three buses so that each     | top synthesis (cell        |
+|     | above the        | bank selects give a feeder of about 10,500   |          | buffer selects among three, hang the SRAM    | count), top clock-tree     |
+|     | estimate         | cells, and the top holds 18,000 to 20,000    |          | clock pins early by about their hold         | repair (hold buffers)      |
+|     |                  | cells, plus about 6,700 hold buffers if each |          | requirement, and recount the top at its      |                            |
+|     |                  | of 1,344 SRAM inputs needs five.             |          | first synthesis.                             |                            |
++-----+------------------+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+| R7  | End of stream    | The stream ends after segment S. The last    | minor    | A flush bit pads zero samples to the end of  | test=flush                 |
+|     | never completes  | warm-up of S waits for samples that do not   |          | S plus W, and the LLRs of padding are not    |                            |
+|     |                  | come, the stall freezes all tiles, and 528   |          | output (refined by S4).                      |                            |
+|     |                  | pairs are held back, 492 of them with        |          |                                              |                            |
+|     |                  | complete input.                              |          |                                              |                            |
++-----+------------------+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+| R8  | Tile outline     | 25,000 cells of 0.15 um² on 67 × 91 um is    | minor    | Size the tile at 62% of the expected placed  | floorplan check on the     |
+|     | sized on the     | 61.5% before scan. Scan flops, taps and a    |          | area, 1.16 times the synthesized area, first | tile's global placement    |
+|     | netlist          | growth of 8 to 24% to routing give 66 to 76% |          | 72 × 99 um, and the die at about 330 × 255   |                            |
+|     |                  | against the 62% target.                      |          | um.                                          |                            |
++-----+------------------+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+| S1  | Saturated raw    | At a large noise scale all raw branch        | serious  | Subtract the sample's largest branch metric, | test=saturation, model     |
+|     | branch metrics   | metrics of a sample lie beyond -G. The clip  |          | then clip to the range -G to 0. The best     |                            |
+|     |                  | makes the best branches equal, and the LLRs  |          | branch of each sample is then 0.             |                            |
+|     |                  | collapse to 0.                               |          |                                              |                            |
++-----+------------------+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+| S2  | Free-pair count  | Under back-pressure segment n is partly read | serious  | Slot ownership. reorder_hold is set when the | test=backpressure          |
+|     | lets a segment   | while later segments have written few pairs, |          | first pair of segment n+16 could leave its   |                            |
+|     | overwrite unread | so the free count shows room. Segment n+16   |          | tile within the reserve while the shared     |                            |
+|     | LLRs             | then writes into the slot it shares with n,  |          | slot still holds unread pairs of n.          |                            |
+|     |                  | over pairs of n that have not left.          |          |                                              |                            |
++-----+------------------+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+| S3  | Two-entry        | While run starts are held by a pause, input  | serious  | A 12-entry queue, and an earliest arrival    | test=operands              |
+|     | operand queue    | gaps or back-pressure, on-time updates for   |          | stated at the ports, with at most 12 updates |                            |
+|     | drops updates    | the next segments keep arriving. The third   |          | pending. A dropped update sets OPD_FULL.     |                            |
+|     |                  | is dropped although it met the rule, and its |          |                                              |                            |
+|     |                  | segments use a stale set.                    |          |                                              |                            |
++-----+------------------+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+| S4  | Flush leaves a   | A run that starts on its warm-up samples, as | serious  | A run starts only after its first symbol is  | test=flush                 |
+|     | started segment  | segment S+1 can at a flush, does not receive |          | accepted. A flush pads to the end of S plus  |                            |
+|     | without samples  | its own samples. feeder_hold then keeps the  |          | W, S+1 never runs, and the next stream       |                            |
+|     |                  | global stall set and freezes all tiles.      |          | starts at S+2.                               |                            |
++-----+------------------+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+| D1  | G of 126 breaks  | The four-way tree applies the correction     | serious  | G = 123 from 2G + 9 ≤ 255.                   | model assertion on all     |
+|     | the compare      | twice, and a state can sit 6 above its best  |          |                                              | cases, test=saturation     |
+|     | bound            | candidate. With G = 126 a second-level       |          |                                              |                            |
+|     |                  | compare reaches 2·126 + 9 = 261, which reads |          |                                              |                            |
+|     |                  | as -251 in 9 bits.                           |          |                                              |                            |
++-----+------------------+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+| D2  | Broadcast        | The 180-bit broadcast reaches all eight      | minor    | Broadcast a0, a1 and the eight constants     | test=operands, top global  |
+|     | carries 80       | tiles in each cycle with little room for     |          | with v > 0 (100 bits). The tile takes k(u,   | routing                    |
+|     | redundant bits   | buffers, and 80 of its bits repeat others    |          | v) for v < 0 from k(-u, -v).                 |                            |
+|     |                  | because k(-u, -v) = k(u, v).                 |          |                                              |                            |
++-----+------------------+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+| D3  | LLR tree order   | The sixteen-branch LLR repeats the forward   | minor    | Store α after each symbol and form the four  | all bench runs (bit-       |
+|     | not fixed        | update in the LLR unit, and its rounded      |          | a-posteriori sums. This equals the sixteen-  | exact), model              |
+|     |                  | result depends on a tree order that the plan |          | branch form with the u-first tree bit for    |                            |
+|     |                  | left open. RTL and model could then differ.  |          | bit.                                         |                            |
++-----+------------------+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+| D4  | Operand          | A late update that reaches the queue head at | minor    | The feeder holds the issue until the set is  | test=operands,             |
+|     | readiness as a   | a run start freezes all sixteen lanes for up |          | ready. The other lanes keep running.         | test=workload              |
+|     | global stall     | to 30 cycles of derivation, although only    |          |                                              |                            |
+|     |                  | one lane waits for it.                       |          |                                              |                            |
++-----+------------------+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+| D5  | First segment of | After a reset, and after a flush that skips  | serious  | The tile input fd_first marks the stream's   | test=flush, test=resets    |
+|     | a stream warms   | S+1, the warm-up samples of a stream's first |          | first segment with fd_start, and F sets α to |                            |
+|     | up on unwritten  | segment were never written. The tile cannot  |          | 0 after the warm-up.                         |                            |
+|     | samples          | tell this segment at its ports, and F warms  |          |                                              |                            |
+|     |                  | up on unknown data.                          |          |                                              |                            |
++-----+------------------+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+
+
+3. Coverage
+===========
+
+Bench runs are named by their test argument, and flow runs by level and stage.
+The model assertion is the check of the reference model at each max* compare
+of F, WU and B, which runs on all bench cases. This revision precedes the
+covering runs, and no finding is yet closed by a recorded result. A finding is
+closed when its covering run passes, and the run record names the finding.
+
+Any later change to the architecture is reviewed in the same way and added to
+this table.

@@ -1,0 +1,118 @@
+# ============================================================================
+# config.mk : ORFS configuration of the top level
+# ============================================================================
+
+TOP_DIR      := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(TOP_DIR)/../..)
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = selenge_top
+export DESIGN_NICKNAME = selenge_top
+
+export VERILOG_FILES   = $(sort $(wildcard $(PROJECT_ROOT)/rtl/lib/*.sv)) \
+                         $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv))
+export SDC_FILE        = $(PROJECT_ROOT)/constraints/selenge_top.sdc
+
+# The flow reads its SDC as a copy in the results folder, so hooks find the
+# project's constraint files under names of their own.
+export SELENGE_TOP_SDC      = $(PROJECT_ROOT)/constraints/selenge_top.sdc
+export SELENGE_TOP_SCAN_SDC = $(PROJECT_ROOT)/constraints/selenge_top_scan.sdc
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# The tile is an abstract of its placed database, written one corner a session.
+TILE_ABSTRACT_DIR ?= $(PROJECT_ROOT)/build/selenge_tile/abstract
+TILE_LEF          ?= $(TILE_ABSTRACT_DIR)/selenge_tile.lef
+TILE_SLOW_LIB     ?= $(TILE_ABSTRACT_DIR)/selenge_tile_slow.lib
+TILE_FAST_LIB     ?= $(TILE_ABSTRACT_DIR)/selenge_tile_fast.lib
+
+# The register file has a typical view only; it serves both corners.
+SRAM_LEF          := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+SRAM_LIB          := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+
+export ADDITIONAL_LEFS  = $(TILE_LEF) $(SRAM_LEF)
+export ADDITIONAL_LIBS  = $(TILE_SLOW_LIB) $(SRAM_LIB)
+export GDS_ALLOW_EMPTY  = fake.*
+
+export TILE_LEF
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+
+# Synthesis maps at the slow corner; timing repair sees slow and fast.
+export CORNER          = WC
+export ASAP7_USE_VT    = LVT RVT SLVT
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(TILE_SLOW_LIB) $(SRAM_LIB)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(TILE_FAST_LIB) $(SRAM_LIB)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS              = -noabc
+export ADDER_MAP_FILE          =
+export ABC_CLOCK_PERIOD_IN_PS  = 1111
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Die and core follow the tile outline: four tiles and three channels across,
+# two tile rows and the spine up.
+TOP_CHANNEL_WIDTH = 10.0
+TOP_SPINE_HEIGHT  = 48.0
+TOP_CORE_SPACE    = 2.16
+
+TOP_OUTLINE := $(shell python3 $(TOP_DIR)/outline.py $(TILE_LEF) \
+                 $(TOP_CHANNEL_WIDTH) $(TOP_SPINE_HEIGHT) $(TOP_CORE_SPACE))
+
+ifneq ($(words $(TOP_OUTLINE)),8)
+  $(error no top-level outline: the tile abstract $(TILE_LEF) is missing)
+endif
+
+export DIE_AREA          = $(wordlist 1,4,$(TOP_OUTLINE))
+export CORE_AREA         = $(wordlist 5,8,$(TOP_OUTLINE))
+export TOP_CHANNEL_WIDTH
+
+export POST_FLOORPLAN_TCL  = $(TOP_DIR)/scan.tcl
+export SCAN_REPLACE_TCL    = $(PROJECT_ROOT)/flow/common/scan_replace.tcl
+export SCAN_ENABLE_PORT    = scan_en
+
+export MACRO_PLACEMENT_TCL = $(TOP_DIR)/floorplan.tcl
+export PDN_TCL             = $(TOP_DIR)/pdn.tcl
+export MACRO_ROWS_HALO_X   = 2.0
+export MACRO_ROWS_HALO_Y   = 2.0
+export MACRO_PLACE_HALO    = 2 2
+
+export IO_PLACER_H         = M6
+export IO_PLACER_V         = M7
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# The spine and channels are the only rows; the target density sits a margin
+# above what the cells need of them.
+export PLACE_DENSITY_LB_ADDON = 0.15
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(PROJECT_ROOT)/flow/common/connect_supplies.tcl

@@ -1,0 +1,944 @@
+// ============================================================================
+// feeder.sv : sample buffer, lane scheduler and tile streams
+// ============================================================================
+
+module feeder #(
+  parameter int WINDOW = 20
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic        smp_valid,
+  input  logic [63:0] smp_data,
+  output logic        smp_ready,
+
+  input  logic        step_en,
+  input  logic        step_en_next,
+
+  output logic [7:0]  fd_valid,
+  output logic [7:0]  fd_lane,
+  output logic [7:0]  fd_start,
+  output logic [7:0]  fd_first,
+  output logic [63:0] fd_fwd,
+  output logic [63:0] fd_rev,
+
+  output logic        cut_valid,
+  output logic [8:0]  cut_segment,
+  output logic        stream_start,
+  output logic [8:0]  stream_first_segment,
+  output logic [8:0]  next_segment,
+  output logic        issue,
+  input  logic        operand_ready,
+
+  output logic [2:0]  issue_tile,
+  output logic        issue_lane,
+  output logic        end_valid,
+  output logic [7:0]  end_segment,
+  output logic [8:0]  end_count,
+
+  output logic        feeder_hold,
+
+  input  logic        flush_request,
+  output logic        flush_busy
+);
+
+  // --------------------------------------------------------------------------
+  // Constants
+  // --------------------------------------------------------------------------
+
+  localparam int         WINDOW_WORDS  = (WINDOW + 7) / 8;
+  localparam int         LAST_WINDOW   = (256 + WINDOW - 1) / WINDOW - 1;
+  localparam logic [8:0] LAST_STEP     = 9'(2 * WINDOW + 255);
+  localparam logic [8:0] FORWARD_END   = 9'(WINDOW + 255);
+  localparam logic [8:0] REVERSE_FIRST = 9'(WINDOW);
+  localparam logic [8:0] REVERSE_END   = 9'(WINDOW * (LAST_WINDOW + 2) - 1);
+  localparam logic [4:0] CUT_WORD      = 5'(32 - WINDOW_WORDS);
+  localparam logic [4:0] PAD_END_WORD  = 5'((WINDOW - 1) / 8);
+  localparam int         SLOTS         = 22;
+  localparam logic [9:0] WRITE_LIMIT   = 10'((SLOTS - 2) * 32 + 31);
+  localparam int         QUEUE_DEPTH   = (WINDOW % 4 == 0) ? 6 : 8;
+  localparam logic [5:0] START_SPACING = 6'((2 * WINDOW + 256) / 8 - 1);
+  localparam int         LANES         = 16;
+  localparam int         STREAMS       = 32;
+
+  // Segment slots start at irregular word addresses. Lanes that run at a
+  // fixed distance then read from scattered banks, where evenly spaced slots
+  // would put many lanes on one bank in the same cycle.
+  function automatic logic [6:0] slot_row(input logic [4:0] slot);
+    logic [6:0] result;
+    case (slot)
+      5'd0  : result = 7'd0  ;   // word 0
+      5'd1  : result = 7'd6  ;   // word 36
+      5'd2  : result = 7'd11 ;   // word 69
+      5'd3  : result = 7'd17 ;   // word 106
+      5'd4  : result = 7'd23 ;   // word 140
+      5'd5  : result = 7'd29 ;   // word 175
+      5'd6  : result = 7'd35 ;   // word 212
+      5'd7  : result = 7'd41 ;   // word 248
+      5'd8  : result = 7'd47 ;   // word 285
+      5'd9  : result = 7'd53 ;   // word 321
+      5'd10 : result = 7'd59 ;   // word 355
+      5'd11 : result = 7'd65 ;   // word 390
+      5'd12 : result = 7'd70 ;   // word 423
+      5'd13 : result = 7'd76 ;   // word 458
+      5'd14 : result = 7'd81 ;   // word 491
+      5'd15 : result = 7'd87 ;   // word 527
+      5'd16 : result = 7'd93 ;   // word 562
+      5'd17 : result = 7'd99 ;   // word 595
+      5'd18 : result = 7'd104;   // word 629
+      5'd19 : result = 7'd110;   // word 665
+      5'd20 : result = 7'd116;   // word 700
+      5'd21 : result = 7'd122;   // word 733
+      default: result = 7'd0;
+    endcase
+    return result;
+  endfunction
+
+  function automatic logic [2:0] slot_bank(input logic [4:0] slot);
+    logic [2:0] result;
+    case (slot)
+      5'd0  : result = 3'd0;
+      5'd1  : result = 3'd0;
+      5'd2  : result = 3'd3;
+      5'd3  : result = 3'd4;
+      5'd4  : result = 3'd2;
+      5'd5  : result = 3'd1;
+      5'd6  : result = 3'd2;
+      5'd7  : result = 3'd2;
+      5'd8  : result = 3'd3;
+      5'd9  : result = 3'd3;
+      5'd10 : result = 3'd1;
+      5'd11 : result = 3'd0;
+      5'd12 : result = 3'd3;
+      5'd13 : result = 3'd2;
+      5'd14 : result = 3'd5;
+      5'd15 : result = 3'd5;
+      5'd16 : result = 3'd4;
+      5'd17 : result = 3'd1;
+      5'd18 : result = 3'd5;
+      5'd19 : result = 3'd5;
+      5'd20 : result = 3'd4;
+      5'd21 : result = 3'd1;
+      default: result = 3'd0;
+    endcase
+    return result;
+  endfunction
+
+  function automatic logic [2:0] divide_six(input logic [5:0] value);
+    logic [2:0] result;
+    result = 3'd0;
+    for (int i = 0; i < 64; i++) begin
+      if (value == 6'(i)) begin
+        result = 3'(i / 6);
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic logic [2:0] modulo_six(input logic [5:0] value);
+    logic [2:0] result;
+    result = 3'd0;
+    for (int i = 0; i < 64; i++) begin
+      if (value == 6'(i)) begin
+        result = 3'(i % 6);
+      end
+    end
+    return result;
+  endfunction
+
+  // Segment numbers are compared modulo 512 over a window of 256
+  function automatic logic at_or_after(input logic [8:0] value, input logic [8:0] reference);
+    return (9'(value - reference) < 9'd256);
+  endfunction
+
+  function automatic logic [4:0] slot_after(input logic [4:0] slot);
+    return (slot == 5'(SLOTS - 1)) ? 5'd0 : slot + 5'd1;
+  endfunction
+
+  function automatic logic [4:0] slot_before(input logic [4:0] slot);
+    return (slot == 5'd0) ? 5'(SLOTS - 1) : slot - 5'd1;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Write pointer and sample port
+  // --------------------------------------------------------------------------
+
+  logic [8:0]  write_segment;
+  logic [4:0]  write_word;
+  logic [4:0]  write_slot;
+  logic [2:0]  write_bank;
+  logic [6:0]  write_row;
+  logic        accept;
+  logic        pad_write;
+  logic        pad_final;
+  logic        write_go;
+  logic [8:0]  retire_segment;
+  logic [4:0]  occupied_segments;
+  logic [9:0]  occupied;
+  logic        room;
+
+  logic        stream_open;
+  logic [8:0]  stream_base;
+  logic [8:0]  arrived_segment;
+  logic        padding;
+  logic [8:0]  pad_segment;
+
+  assign accept            = smp_valid && smp_ready;
+  assign occupied_segments = 5'(write_segment - retire_segment);
+  assign occupied          = {occupied_segments, write_word};
+  assign room              = (occupied <= WRITE_LIMIT);
+  assign pad_write         = padding && room;
+  assign pad_final         = pad_write && (write_segment == pad_segment) && (write_word == PAD_END_WORD);
+  assign write_go          = accept || pad_write;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_segment <= 9'd0;
+      write_word    <= 5'd0;
+      write_slot    <= 5'd0;
+      write_bank    <= 3'd0;
+      write_row     <= 7'd0;
+    end else if (pad_final) begin
+      write_segment <= pad_segment + 9'd1;
+      write_word    <= 5'd0;
+      write_slot    <= slot_after(write_slot);
+      write_bank    <= slot_bank(slot_after(write_slot));
+      write_row     <= slot_row(slot_after(write_slot));
+    end else if (write_go && (write_word == 5'd31)) begin
+      write_segment <= write_segment + 9'd1;
+      write_word    <= 5'd0;
+      write_slot    <= slot_after(write_slot);
+      write_bank    <= slot_bank(slot_after(write_slot));
+      write_row     <= slot_row(slot_after(write_slot));
+    end else if (write_go) begin
+      write_word <= write_word + 5'd1;
+      write_bank <= (write_bank == 3'd5) ? 3'd0 : write_bank + 3'd1;
+      if (write_bank == 3'd5) begin
+        write_row <= write_row + 7'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      smp_ready <= 1'b0;
+    end else begin
+      smp_ready <= !flush_request && !flush_busy && (occupied < WRITE_LIMIT);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Sample buffer write port
+  // --------------------------------------------------------------------------
+
+  logic [5:0]  beat_write;
+  logic [6:0]  beat_row;
+  logic [63:0] beat_data;
+  logic        word_written;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_write <= 6'd0;
+    end else begin
+      for (int b = 0; b < 6; b++) begin
+        beat_write[b] <= write_go && (write_bank == 3'(b));
+      end
+    end
+  end
+
+  // Padding writes zero words through the same register
+  always_ff @(posedge clk) begin
+    beat_row  <= write_row;
+    beat_data <= accept ? smp_data : 64'd0;
+  end
+
+  assign word_written = |beat_write;
+
+  // --------------------------------------------------------------------------
+  // Streams and cut-off beats
+  // --------------------------------------------------------------------------
+
+  logic       beat_accepted;
+  logic       beat_first;
+  logic [8:0] beat_segment;
+  logic [4:0] beat_word;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_accepted <= 1'b0;
+    end else begin
+      beat_accepted <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_first   <= !stream_open;
+    beat_segment <= write_segment;
+    beat_word    <= write_word;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cut_valid    <= 1'b0;
+      stream_start <= 1'b0;
+    end else begin
+      cut_valid    <= beat_accepted && (beat_first || (beat_word == CUT_WORD));
+      stream_start <= beat_accepted && beat_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cut_segment          <= beat_first ? beat_segment : beat_segment + 9'd1;
+    stream_first_segment <= beat_segment;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stream_open     <= 1'b0;
+      stream_base     <= 9'd0;
+      arrived_segment <= 9'h1ff;
+    end else if (pad_final) begin
+      stream_open <= 1'b0;
+    end else if (accept) begin
+      stream_open     <= 1'b1;
+      arrived_segment <= write_segment;
+      if (!stream_open) begin
+        stream_base <= write_segment;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Cut-off timers
+  // --------------------------------------------------------------------------
+
+  // Two timers cover the cut-offs of the last 32 cycles. A third cut-off in
+  // that time (streams of one beat between flushes) restarts the younger
+  // timer, which only delays the older segment's start.
+  logic       timer_valid   [2];
+  logic [8:0] timer_segment [2];
+  logic [4:0] timer_count   [2];
+  logic [8:0] matured_segment;
+  logic       timer_expire;
+  logic       timer_free;
+
+  assign timer_expire = timer_valid[0] && (timer_count[0] == 5'd0);
+  assign timer_free   = !timer_valid[0] || timer_expire;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      timer_valid[0]  <= 1'b0;
+      timer_valid[1]  <= 1'b0;
+      matured_segment <= 9'h1ff;
+    end else begin
+      if (timer_expire) begin
+        matured_segment <= timer_segment[0];
+      end
+      if (timer_free && timer_valid[1]) begin
+        timer_valid[0] <= 1'b1;
+        timer_valid[1] <= cut_valid;
+      end else if (timer_free) begin
+        timer_valid[0] <= cut_valid;
+      end else if (cut_valid) begin
+        timer_valid[1] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (timer_free && timer_valid[1]) begin
+      timer_segment[0] <= timer_segment[1];
+      timer_count[0]   <= timer_count[1] - 5'd1;
+      timer_segment[1] <= cut_segment;
+      timer_count[1]   <= 5'd31;
+    end else if (timer_free) begin
+      timer_segment[0] <= cut_segment;
+      timer_count[0]   <= 5'd31;
+    end else begin
+      timer_count[0] <= timer_count[0] - 5'd1;
+      if (cut_valid) begin
+        timer_segment[1] <= cut_segment;
+        timer_count[1]   <= 5'd31;
+      end else begin
+        timer_count[1] <= timer_count[1] - 5'd1;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Flush and padding
+  // --------------------------------------------------------------------------
+
+  logic flush_pending;
+  logic skip_valid;
+  logic [8:0] skip_segment;
+  logic [8:0] previous_base;
+  logic [8:0] last_segment;
+
+  assign last_segment = (write_word == 5'd0) ? write_segment - 9'd1 : write_segment;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_busy    <= 1'b0;
+      flush_pending <= 1'b0;
+      padding       <= 1'b0;
+      end_valid     <= 1'b0;
+    end else begin
+      end_valid <= pad_final;
+      if (flush_request && !flush_busy) begin
+        flush_busy    <= 1'b1;
+        flush_pending <= 1'b1;
+      end else if (flush_pending && !stream_open) begin
+        flush_busy    <= 1'b0;
+        flush_pending <= 1'b0;
+      end else if (flush_pending && !skip_valid) begin
+        flush_pending <= 1'b0;
+        padding       <= 1'b1;
+      end else if (pad_final) begin
+        padding    <= 1'b0;
+        flush_busy <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (flush_pending && !padding) begin
+      pad_segment <= last_segment + 9'd1;
+      end_segment <= last_segment[7:0];
+      end_count   <= (write_word == 5'd0) ? 9'd256 : {1'b0, write_word, 3'd0};
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Run scheduler
+  // --------------------------------------------------------------------------
+
+  logic       phase;
+  logic       committed;
+  logic       commit_first;
+  logic [4:0] commit_slot;
+  logic [8:0] commit_offset;
+  logic [5:0] commit_ready;
+  logic [4:0] next_slot;
+  logic       segment_settle;
+  logic       commit_go;
+  logic       skip_now;
+  logic       start_pending;
+  logic       start_go;
+  logic [8:0] written_lead;
+  logic [5:0] ready_initial;
+  logic [3:0] target_lane;
+  logic [5:0] start_gap;
+
+  logic [LANES-1:0] lane_running;
+  logic [LANES-1:0] forward_ready;
+  logic [7:0]       s1_start;
+
+  assign start_pending = |s1_start;
+  assign target_lane   = next_segment[3:0];
+  assign written_lead  = write_segment - next_segment;
+  assign skip_now      = skip_valid && (next_segment == skip_segment)
+                         && !committed && !start_pending;
+  assign commit_go     = !committed && !segment_settle && !start_pending && !skip_now
+                         && operand_ready && at_or_after(arrived_segment, next_segment)
+                         && at_or_after(matured_segment, next_segment);
+  assign start_go      = committed && (phase == target_lane[3]) && !lane_running[target_lane]
+                         && forward_ready[target_lane] && (start_gap >= START_SPACING);
+
+  // Words of the committed segment already written, counted from its word -4
+  always_comb begin
+    if (written_lead >= 9'd2) begin
+      ready_initial = 6'd63;
+    end else if (written_lead == 9'd1) begin
+      ready_initial = (write_word >= 5'd27) ? 6'd63 : 6'(write_word) + 6'd36;
+    end else begin
+      ready_initial = 6'(write_word) + 6'd4;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_segment   <= 9'd0;
+      next_slot      <= 5'd0;
+      committed      <= 1'b0;
+      segment_settle <= 1'b0;
+      skip_valid     <= 1'b0;
+      skip_segment   <= 9'd0;
+      previous_base  <= 9'd0;
+    end else begin
+      segment_settle <= issue || skip_now;
+      if (issue || skip_now) begin
+        next_segment <= next_segment + 9'd1;
+        next_slot    <= slot_after(next_slot);
+      end
+      if (commit_go) begin
+        committed <= 1'b1;
+      end else if (start_go && step_en) begin
+        committed <= 1'b0;
+      end
+      if (pad_final) begin
+        skip_valid    <= 1'b1;
+        skip_segment  <= pad_segment;
+        previous_base <= stream_base;
+      end else if (skip_now) begin
+        skip_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (commit_go) begin
+      commit_first <= (next_segment == stream_base)
+                      || (skip_valid && (next_segment == previous_base));
+      commit_slot  <= next_slot;
+      commit_offset <= {slot_bank(slot_after(next_slot)),
+                        modulo_six({3'd0, slot_bank(next_slot)} + 6'd2),
+                        modulo_six({3'd0, slot_bank(slot_before(next_slot))} + 6'd28)};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (commit_go) begin
+      commit_ready <= ready_initial;
+    end else if (word_written && (commit_ready != 6'd63)) begin
+      commit_ready <= commit_ready + 6'd1;
+    end
+  end
+
+  assign issue_tile = next_segment[2:0];
+  assign issue_lane = next_segment[3];
+
+  // --------------------------------------------------------------------------
+  // Lanes
+  // --------------------------------------------------------------------------
+
+  // Lane i is tile i mod 8, lane i div 8; it steps at enabled edges whose
+  // phase equals its lane number.
+  logic             stream_clock;
+  logic [8:0]       lane_step    [LANES];
+  logic [8:0]       lane_segment [LANES];
+  logic [LANES-1:0] lane_first;
+  logic [LANES-1:0] lane_starts;
+  logic [LANES-1:0] lane_turn;
+  logic [LANES-1:0] forward_real;
+  logic [LANES-1:0] forward_mask;
+  logic [LANES-1:0] reverse_real;
+  logic [LANES-1:0] forward_pop;
+  logic [LANES-1:0] reverse_pop;
+
+  clock_gate u_stream_gate (
+    .clk         (clk),
+    .enable      (step_en || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (stream_clock)
+  );
+
+  always_ff @(posedge stream_clock) begin
+    if (!rst_n) begin
+      phase <= 1'b0;
+    end else begin
+      phase <= !phase;
+    end
+  end
+
+  for (genvar i = 0; i < LANES; i++) begin : g_lane
+    assign lane_turn[i]    = (phase == 1'(i / 8));
+    assign lane_starts[i]  = start_go && (target_lane == 4'(i));
+    assign forward_real[i] = lane_starts[i] || (lane_running[i] && (lane_step[i] <= FORWARD_END));
+    assign forward_mask[i] = lane_starts[i] ? commit_first
+                                            : (lane_first[i] && (lane_step[i] < 9'(WINDOW)));
+    assign reverse_real[i] = lane_running[i] && (lane_step[i] >= REVERSE_FIRST)
+                             && (lane_step[i] <= REVERSE_END);
+    assign forward_pop[i]  = step_en && lane_turn[i] && forward_real[i];
+    assign reverse_pop[i]  = step_en && lane_turn[i] && reverse_real[i];
+
+    always_ff @(posedge stream_clock) begin
+      if (!rst_n) begin
+        lane_running[i] <= 1'b0;
+      end else if (lane_turn[i]) begin
+        if (lane_starts[i]) begin
+          lane_running[i] <= 1'b1;
+        end else if (lane_step[i] == LAST_STEP) begin
+          lane_running[i] <= 1'b0;
+        end
+      end
+    end
+
+    always_ff @(posedge stream_clock) begin
+      if (lane_turn[i]) begin
+        if (lane_starts[i]) begin
+          lane_step[i]    <= 9'd1;
+          lane_segment[i] <= next_segment;
+          lane_first[i]   <= commit_first;
+        end else begin
+          lane_step[i] <= lane_step[i] + 9'd1;
+        end
+      end
+    end
+  end
+
+  // Consecutive run starts keep at least a sixteenth of a run apart. Starts
+  // 32 cycles apart, the natural spacing at full input rate, would put every
+  // lane on the same bank in the same cycle, and the back-to-back pattern
+  // would keep that spacing for ever.
+  always_ff @(posedge stream_clock) begin
+    if (!rst_n) begin
+      start_gap <= START_SPACING;
+    end else if (start_go) begin
+      start_gap <= 6'd1;
+    end else if (start_gap != START_SPACING) begin
+      start_gap <= start_gap + 6'd1;
+    end
+  end
+
+  // Runs end in issue order, so the ending run is always the oldest one
+  always_ff @(posedge stream_clock) begin
+    if (!rst_n) begin
+      retire_segment <= 9'd0;
+    end else begin
+      for (int i = 0; i < LANES; i++) begin
+        if (lane_turn[i] && lane_running[i] && (lane_step[i] == LAST_STEP)) begin
+          retire_segment <= lane_segment[i] + 9'd1;
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Lane streams
+  // --------------------------------------------------------------------------
+
+  // Stream 2i is lane i's forward stream, stream 2i + 1 its reversed stream
+  logic [STREAMS-1:0]   request;
+  logic [2*STREAMS-1:0] request_class;
+  logic [3*STREAMS-1:0] request_bank;
+  logic [4:0]           request_slot [STREAMS];
+  logic [5:0]           request_word [STREAMS];
+  logic [STREAMS-1:0]   granted;
+  logic [2:0]           land_select  [STREAMS];
+  logic [7:0]           stream_head  [STREAMS];
+  logic [3:0]           supply       [STREAMS];
+  logic [63:0]          bus_data     [3];
+
+  for (genvar r = 0; r < STREAMS; r++) begin : g_stream
+    feeder_stream #(
+      .WINDOW   (WINDOW),
+      .REVERSED (r % 2 == 1),
+      .DEPTH    (QUEUE_DEPTH)
+    ) u_stream (
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .scan_en        (scan_en),
+      .commit_here    (committed && (target_lane == 4'(r / 2))),
+      .commit_slot    (commit_slot),
+      .commit_offset  (commit_offset),
+      .commit_ready   (commit_ready),
+      .word_written   (word_written),
+      .request        (request[r]),
+      .request_class  (request_class[2*r +: 2]),
+      .request_bank   (request_bank[3*r +: 3]),
+      .request_slot   (request_slot[r]),
+      .request_word   (request_word[r]),
+      .granted        (granted[r]),
+      .land_select    (land_select[r]),
+      .bus_data_0     (bus_data[0]),
+      .bus_data_1     (bus_data[1]),
+      .bus_data_2     (bus_data[2]),
+      .pop            ((r % 2 == 1) ? reverse_pop[r / 2] : forward_pop[r / 2]),
+      .head           (stream_head[r]),
+      .supply         (supply[r])
+    );
+  end
+
+  for (genvar i = 0; i < LANES; i++) begin : g_forward_ready
+    assign forward_ready[i] = (supply[2 * i] >= 4'd5);
+  end
+
+  // --------------------------------------------------------------------------
+  // Read arbitration
+  // --------------------------------------------------------------------------
+
+  logic [2:0]  grant_valid;
+  logic [14:0] grant_stream;
+  logic [8:0]  grant_bank;
+
+  feeder_arbiter #(
+    .STREAMS (STREAMS)
+  ) u_arbiter (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .request      (request),
+    .class_code   (request_class),
+    .bank         (request_bank),
+    .granted      (granted),
+    .grant_valid  (grant_valid),
+    .grant_stream (grant_stream),
+    .grant_bank   (grant_bank)
+  );
+
+  // --------------------------------------------------------------------------
+  // Read addresses
+  // --------------------------------------------------------------------------
+
+  // A stream keeps its word position until the word lands, so the position
+  // read here is the one that was granted.
+  logic [6:0] bus_row [3];
+  logic [5:0] read_enable;
+  logic [6:0] read_address [6];
+
+  // Word offsets 0 to 3 lie in the slot before, 36 to 38 in the slot after
+  for (genvar k = 0; k < 3; k++) begin : g_address
+    logic [4:0] slot;
+    logic [5:0] word;
+    logic [4:0] word_slot;
+    logic [5:0] slot_word;
+    logic [5:0] bank_sum;
+
+    assign slot = request_slot[grant_stream[5*k +: 5]];
+    assign word = request_word[grant_stream[5*k +: 5]];
+
+    always_comb begin
+      if (word < 6'd4) begin
+        word_slot = slot_before(slot);
+        slot_word = word + 6'd28;
+      end else if (word >= 6'd36) begin
+        word_slot = slot_after(slot);
+        slot_word = word - 6'd36;
+      end else begin
+        word_slot = slot;
+        slot_word = word - 6'd4;
+      end
+    end
+
+    assign bank_sum   = {3'd0, slot_bank(word_slot)} + slot_word;
+    assign bus_row[k] = slot_row(word_slot) + {4'd0, divide_six(bank_sum)};
+  end
+
+  always_comb begin
+    for (int b = 0; b < 6; b++) begin
+      read_enable[b]  = 1'b0;
+      read_address[b] = 7'd0;
+      for (int k = 0; k < 3; k++) begin
+        if (grant_valid[k] && (grant_bank[3*k +: 3] == 3'(b))) begin
+          read_enable[b]  = 1'b1;
+          read_address[b] = bus_row[k];
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Sample buffer banks
+  // --------------------------------------------------------------------------
+
+  logic [2:0]  read_valid;
+  logic [14:0] read_stream;
+  logic [8:0]  read_bank;
+  logic [2:0]  return_valid;
+  logic [14:0] return_stream;
+  logic [8:0]  return_bank;
+  logic [63:0] bank_data [6];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid   <= 3'd0;
+      return_valid <= 3'd0;
+    end else begin
+      read_valid   <= grant_valid;
+      return_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_stream   <= grant_stream;
+    read_bank     <= grant_bank;
+    return_stream <= read_stream;
+    return_bank   <= read_bank;
+  end
+
+  for (genvar b = 0; b < 6; b++) begin : g_bank
+    logic        bank_read;
+    logic        bank_clock;
+    logic [63:0] bank_output;
+    logic [63:0] bank_register;
+
+    tp_ram u_ram (
+      .clk           (clk),
+      .read_enable   (read_enable[b]),
+      .read_address  (read_address[b]),
+      .read_data     (bank_output),
+      .write_enable  (beat_write[b]),
+      .write_address (beat_row),
+      .write_data    (beat_data),
+      .write_mask    ({64{1'b1}})
+    );
+
+    // Macro output registered before the bus select
+    assign bank_read = (read_valid[0] && (read_bank[2:0] == 3'(b)))
+                       || (read_valid[1] && (read_bank[5:3] == 3'(b)))
+                       || (read_valid[2] && (read_bank[8:6] == 3'(b)));
+
+    clock_gate u_bank_gate (
+      .clk         (clk),
+      .enable      (bank_read),
+      .test_enable (scan_en),
+      .gated_clk   (bank_clock)
+    );
+
+    always_ff @(posedge bank_clock) begin
+      bank_register <= bank_output;
+    end
+
+    assign bank_data[b] = bank_register;
+  end
+
+  // --------------------------------------------------------------------------
+  // Return buses
+  // --------------------------------------------------------------------------
+
+  for (genvar k = 0; k < 3; k++) begin : g_bus
+    assign bus_data[k] = bank_data[return_bank[3*k +: 3]];
+  end
+
+  for (genvar r = 0; r < STREAMS; r++) begin : g_land
+    for (genvar k = 0; k < 3; k++) begin : g_select
+      assign land_select[r][k] = return_valid[k] && (return_stream[5*k +: 5] == 5'(r));
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stream stage
+  // --------------------------------------------------------------------------
+
+  logic [7:0]  s1_valid;
+  logic [7:0]  s1_lane;
+  logic [7:0]  s1_first;
+  logic [63:0] s1_forward;
+  logic [63:0] s1_reverse;
+
+  for (genvar t = 0; t < 8; t++) begin : g_tile
+    logic       stepping_running;
+    logic       stepping_start;
+    logic       stepping_forward;
+    logic       stepping_mask;
+    logic       stepping_reverse;
+    logic [7:0] forward_sample;
+    logic [7:0] reverse_sample;
+
+    assign stepping_running = phase ? lane_running[t + 8] : lane_running[t];
+    assign stepping_start   = phase ? lane_starts[t + 8]  : lane_starts[t];
+    assign stepping_forward = phase ? forward_real[t + 8] : forward_real[t];
+    assign stepping_mask    = phase ? forward_mask[t + 8] : forward_mask[t];
+    assign stepping_reverse = phase ? reverse_real[t + 8] : reverse_real[t];
+    assign forward_sample   = phase ? stream_head[2 * (t + 8)] : stream_head[2 * t];
+    assign reverse_sample   = phase ? stream_head[2 * (t + 8) + 1] : stream_head[2 * t + 1];
+
+    always_ff @(posedge stream_clock) begin
+      if (!rst_n) begin
+        s1_valid[t] <= 1'b0;
+        s1_lane[t]  <= 1'b0;
+        s1_start[t] <= 1'b0;
+        s1_first[t] <= 1'b0;
+      end else begin
+        s1_valid[t] <= stepping_running || stepping_start;
+        s1_lane[t]  <= phase;
+        s1_start[t] <= stepping_start;
+        s1_first[t] <= stepping_start && commit_first;
+      end
+    end
+
+    always_ff @(posedge stream_clock) begin
+      s1_forward[8*t +: 8] <= (stepping_forward && !stepping_mask) ? forward_sample : 8'd0;
+      s1_reverse[8*t +: 8] <= stepping_reverse ? reverse_sample : 8'd0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Tile stream registers
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge stream_clock) begin
+    if (!rst_n) begin
+      fd_valid <= 8'd0;
+      fd_lane  <= 8'd0;
+      fd_start <= 8'd0;
+      fd_first <= 8'd0;
+    end else begin
+      fd_valid <= s1_valid;
+      fd_lane  <= s1_lane;
+      fd_start <= s1_start;
+      fd_first <= s1_first;
+    end
+  end
+
+  always_ff @(posedge stream_clock) begin
+    fd_fwd <= s1_forward;
+    fd_rev <= s1_reverse;
+  end
+
+  // --------------------------------------------------------------------------
+  // Issue
+  // --------------------------------------------------------------------------
+
+  // Issue is 1 in the enabled cycle whose edge moves fd_start into the tile
+  // stream registers, which is where opgen loads op_data.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue <= 1'b0;
+    end else begin
+      issue <= step_en_next && (step_en ? start_go : start_pending);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stream hold
+  // --------------------------------------------------------------------------
+
+  // A hold decided on the state after edge c first stops edge c + 5, and a
+  // lane may step at c + 1, c + 3 and c + 5. Each stream must therefore cover
+  // the samples of its lane's next three steps, or the lane holds.
+  function automatic logic [1:0] forward_need(input logic [8:0] step);
+    if (step + 9'd2 <= FORWARD_END) begin
+      return 2'd3;
+    end else if (step + 9'd1 == FORWARD_END) begin
+      return 2'd2;
+    end else if (step == FORWARD_END) begin
+      return 2'd1;
+    end else begin
+      return 2'd0;
+    end
+  endfunction
+
+  function automatic logic [1:0] reverse_need(input logic [8:0] step);
+    logic [1:0] need;
+    need = 2'd0;
+    for (int k = 0; k < 3; k++) begin
+      if ((step + 9'(k) >= REVERSE_FIRST) && (step + 9'(k) <= REVERSE_END)) begin
+        need = need + 2'd1;
+      end
+    end
+    return need;
+  endfunction
+
+  logic [LANES-1:0] lane_hold;
+
+  for (genvar i = 0; i < LANES; i++) begin : g_hold
+    logic [1:0] need_forward;
+    logic [1:0] need_reverse;
+
+    assign need_forward = lane_running[i] ? forward_need(lane_step[i]) : 2'd0;
+    assign need_reverse = lane_running[i] ? reverse_need(lane_step[i]) : 2'd0;
+    assign lane_hold[i] = (supply[2 * i] < {2'd0, need_forward})
+                          || (supply[2 * i + 1] < {2'd0, need_reverse});
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      feeder_hold <= 1'b0;
+    end else begin
+      feeder_hold <= |lane_hold;
+    end
+  end
+
+endmodule

@@ -1,0 +1,77 @@
+// ============================================================================
+// selenge_tb_pkg.sv : testbench constants, case layout, register map
+// ============================================================================
+
+`timescale 1ns/1ps
+
+package selenge_tb_pkg;
+
+  // --------------------------------------------------------------------------
+  // Case file sizes
+  // --------------------------------------------------------------------------
+  localparam int MAX_BEATS   = 32768;
+  localparam int MAX_LINES   = 32768;
+  localparam int MAX_EVENTS  = 2048;
+  localparam int EVENT_WORDS = 6;
+
+  // --------------------------------------------------------------------------
+  // Event kinds and word positions
+  // --------------------------------------------------------------------------
+  localparam int EVENT_HEADER  = 0;
+  localparam int EVENT_OPERAND = 1;
+  localparam int EVENT_FLUSH   = 2;
+  localparam int EVENT_RESET   = 3;
+  localparam int EVENT_PAUSE   = 4;
+  localparam int EVENT_END     = 15;
+
+  localparam int FIELD_KIND   = 0;
+  localparam int FIELD_BEAT   = 1;
+  localparam int FIELD_LINE   = 2;
+  localparam int FIELD_EFFECT = 3;
+  localparam int FIELD_TAG    = 4;
+  localparam int FIELD_DATA   = 5;
+
+  // Operand update effects
+  localparam int EFFECT_ON_TIME      = 0;
+  localparam int EFFECT_LATE         = 1;
+  localparam int EFFECT_DROPPED      = 2;
+  localparam int EFFECT_LATE_APPLIED = 3;
+
+  // --------------------------------------------------------------------------
+  // Register ring
+  // --------------------------------------------------------------------------
+  localparam logic [6:0] ADDRESS_IDENTITY = 7'h00;
+  localparam logic [6:0] ADDRESS_CONTROL  = 7'h01;
+  localparam logic [6:0] ADDRESS_STATUS   = 7'h02;
+  localparam logic [6:0] ADDRESS_WINDOW   = 7'h03;
+
+  localparam logic [7:0] IDENTITY_VALUE = 8'h5E;
+
+  localparam int CONTROL_PAUSE     = 0;
+  localparam int CONTROL_FLUSH     = 1;
+  localparam int STATUS_OPD_LATE   = 0;
+  localparam int STATUS_OPD_FULL   = 1;
+  localparam int STATUS_FLUSH_BUSY = 2;
+
+  // STATUS copy follows the core within 16 ring_clk cycles; the bench waits
+  // twice that after every change it wants to see.
+  localparam int STATUS_SETTLE_RING_CYCLES = 32;
+
+  // --------------------------------------------------------------------------
+  // Resets
+  // --------------------------------------------------------------------------
+  localparam int CORE_RESET_MINIMUM = 4;
+  localparam int RING_RESET_MINIMUM = 2;
+
+  // The ring takes a frame byte at the second edge after its port register
+  // first samples ring_rst_n high.
+  localparam int RING_FIRST_EDGE = 2;
+
+  // --------------------------------------------------------------------------
+  // Output blocks
+  // --------------------------------------------------------------------------
+  localparam int SYMBOLS_PER_BEAT  = 8;
+  localparam int SYMBOLS_PER_BLOCK = 4096;
+  localparam int BEATS_PER_BLOCK   = SYMBOLS_PER_BLOCK / SYMBOLS_PER_BEAT;
+
+endpackage
