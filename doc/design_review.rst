@@ -47,10 +47,10 @@ leaves a case unhandled.
 |     |                  | wrong path.                                  |          | each compare.                                |                            |
 +-----+------------------+----------------------------------------------+----------+----------------------------------------------+----------------------------+
 | R3  | Stall decision   | A hold that is false at c still lets edges   | serious  | Each hold reserves four enabled edges. The   | test=stalls,               |
-|     | takes effect one | c+1 to c+4 advance. A lane with one sample   |          | feeder holds below two samples ahead in      | test=backpressure, stall   |
-|     | edge later than  | ahead loads an unwritten sample at c+4, and  |          | either stream of a running lane, and         | bound on the workload with |
-|     | counted          | 16 free pairs at c receive 26 pairs by c+4.  |          | llr_reorder counts the reserve in its slot   | stalls                     |
-|     |                  |                                              |          | and queue conditions.                        |                            |
+|     | takes effect one | c+1 to c+4 advance. A lane with one sample   |          | feeder holds when a stream of a running lane | test=backpressure, stall   |
+|     | edge later than  | ahead loads an unwritten sample at c+4, and  |          | has fewer samples ahead than the reserve     | bound on the workload with |
+|     | counted          | 16 free pairs at c receive 26 pairs by c+4.  |          | needs, and llr_reorder counts the reserve in | stalls                     |
+|     |                  |                                              |          | its slot and queue conditions.               |                            |
 +-----+------------------+----------------------------------------------+----------+----------------------------------------------+----------------------------+
 | R4  | Late operand     | An update tagged s arrives three cycles      | serious  | State the latest arrival at the ports (the   | test=operands              |
 |     | update waits 255 | before the run start of s. The lane takes    |          | cut-off beat of s), start s no earlier than  |                            |
@@ -138,9 +138,8 @@ leaves a case unhandled.
 
 Bench runs are named by their test argument, and flow runs by level and stage.
 The model assertion is the check of the reference model at each max* compare
-of F, WU and B, which runs on all bench cases. This revision precedes the
-covering runs, and no finding is yet closed by a recorded result. A finding is
-closed when its covering run passes, and the run record names the finding.
+of F, WU and B, which runs on all bench cases. A finding is closed when the
+record of its covering run shows the run passing and names the finding.
 
 Any later change to the architecture is reviewed in the same way and added to
 this table.

@@ -74,10 +74,11 @@ reads 0.
 5. Floorplan
 ============
 
-The outline is about 330 × 255 um. Samples enter on the west edge and LLRs
-leave on the east edge, both on M6 within the central 48 um of the height.
-All other pins, including the clocks, resets, operand port, register ring
-and the 37 scan port pairs, lie on the south edge on M7.
+The outline is about 330 × 255 um at the planned tile size and grows with the
+tile, and the LEF view gives the final figure. Samples enter on the west edge
+and LLRs leave on the east edge, both on M6 within the central 48 um of the
+height. All other pins, including the clocks, resets, operand port, register
+ring and the 37 scan port pairs, lie on the south edge on M7.
 
 The block routes signals up to M7. M8 and M9 carry only the block's power
 grid, and the parent routes nothing over the block on these layers. Power

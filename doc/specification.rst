@@ -272,9 +272,14 @@ of segment n when all of these hold:
 * At least 32 cycles have passed since the cut-off beat of segment n was
   accepted (section 9.1).
 * The operand set of segment n is ready.
+* The lane's forward stream holds at least five samples ahead.
+* At least floor((2W + 256)/8) - 1 enabled cycles have passed since the
+  previous run start (36 at W = 20).
 
-A run therefore never starts on padding alone. In steady state a new run
-starts about every 37 cycles, and the tiles work staggered.
+A run therefore never starts on padding alone. The last rule spreads the run
+starts evenly, so that in steady state a new run starts about every 37 cycles
+and the tiles work staggered. Neither of the last two rules changes any
+output value.
 
 4.2 Lane run
 ------------
@@ -399,13 +404,13 @@ ring_clk, and reset_pipeline, which makes the resets.
 Unit             Function
 ===============  =========================================================================
 feeder           sample port, 768-word buffer in six SRAMs, segment cutting, run issue,
-                 32 lane-stream word buffers on three read-return buses, stream registers,
-                 padding for a flush
+                 32 lane streams with a word buffer and a sample queue each, a read
+                 arbiter and three read-return buses, stream registers, padding
 opgen            operand port, 12-entry update queue, serial derivation with one
                  multiplier into a staging register, 100-bit broadcast register
-llr_reorder      tile LLR capture, a 12-pair queue for each tile, a 60-bit gathering
+llr_reorder      tile LLR capture, a 10-pair queue for each tile, a 60-bit gathering
                  register for each tile lane, six SRAMs in three pairs, in-order reads,
-                 five-beat skid buffer, LLR port
+                 two-beat skid buffer, LLR port
 stall_ctrl       stall register stall_q and the enable pipeline to the tiles and the spine
 ring_node        register ring node on ring_clk, registers, crossings to and from the core
 reset_pipeline   port registers and distribution of both resets
@@ -466,7 +471,11 @@ op_data at the same enabled edge.
 ----------------
 
 The feeder's buffer holds 768 words of eight samples (24 segments) in six
-128 × 64 SRAMs, with word w in bank w mod 6. In steady state the sixteen runs
+128 × 64 SRAMs, with word w in bank w mod 6. Segment s lives in slot s mod 22,
+and the slots start at irregular word addresses, so that the first words of
+consecutive segments fall on different banks. smp_ready falls when the writer
+would enter the slot before that of the oldest unfinished run. In steady state
+the sixteen runs
 in flight read from sixteen consecutive segments plus W samples on either
 side, 4,136 samples at W = 20. The remaining 2,008 samples (251 words) let the
 input run ahead of the runs.
@@ -482,15 +491,16 @@ segment n and segment n + 16 share a slot. A pair holds six slots of 256
 positions, packed six positions to a 60-bit word, with consecutive words in
 alternate banks of the pair. Each bank therefore has at most three writers.
 
-Each tile has a queue of 12 LLR pairs, and each tile lane a gathering register
+Each tile has a queue of 10 LLR pairs, and each tile lane a gathering register
 of six positions that closes with a masked write at the end of its word, at
 the start of a window and at the last pair of the run. Twenty consecutive
 positions span at most five words, so a lane writes at most five words a
 window, and the sixteen lanes write at most 2 words a cycle against six write
 ports. An output beat of eight positions starts at an even position of the
 word layout and always spans two words, one in each bank of a pair, which
-gives 1.73 reads a cycle at full rate. A skid buffer of five beats sits before
-the port registers.
+gives 1.73 reads a cycle at full rate. The SRAM outputs hold the beat read
+last, and a skid buffer of two beats sits between them and the port
+registers.
 
 
 7. Clocks, resets, modes and test
@@ -673,20 +683,21 @@ holds exactly one edge.
 8.3 Hold conditions
 -------------------
 
-feeder_hold counts, for each running lane, the samples of its forward and of
-its reversed stream that are loaded ahead of the step being presented. It is
-set when some running lane has fewer than two samples ahead in either stream.
-In four enabled edges a lane makes two steps, and two samples cover the
-reserve.
+feeder_hold counts, for each running lane and each of its two streams, the
+samples ahead. These are the samples in the stream's sample queue, plus up to
+four still in its word buffer, or one for a read that has been granted and
+lands within three edges. The hold is set when some stream has fewer samples
+ahead than its lane's next three steps use. In the four reserved edges a lane
+makes two steps, and the third step keeps one edge of margin.
 
 reorder_hold is set on either of two conditions. The first is slot ownership.
 A slot holds the unread pairs of segment n while the run of segment n + 16 has
 started on the same lane. The hold is set when that newer run has seen 4W - 6
 enabled edges since its issue (74 at W = 20), because its first pair can leave
 the tile 4W enabled cycles after its start, and the reserve and the capture
-register come before that. The second is room. A tile's pair queue holds 12
+register come before that. The second is room. A tile's pair queue holds 10
 entries, and the hold is set when its count plus the captured pair exceeds
-12 - 5, which keeps room for the pairs of the reserve with one edge to spare.
+10 - 5. This keeps room for the pairs of the reserve with one edge of margin.
 
 pause is CONTROL.PAUSE in the core domain. It reserves nothing, because it
 does not depend on data.
@@ -698,7 +709,7 @@ The stall holds the tiles and the top's stream, broadcast and capture
 registers. The feeder keeps accepting samples while its buffer has room,
 llr_reorder keeps writing queued words and sending LLR beats, opgen keeps
 deriving into its staging register, and the ring keeps working. The buffers
-that take data during the reserve are the lane-stream word buffers and the
+that take data during the reserve are the lane streams' sample queues and the
 per-tile pair queues, and their depth follows from the count of section 8.3.
 
 While stalled, only the clock tree up to the clock gates, the run_en_q copies,
@@ -793,8 +804,9 @@ never runs. Only the LLRs of symbols 0 to N - 1 are output, in whole beats.
 The next stream starts at segment S + 2, and its first segment ignores its
 warm-up (section 2.4). Segment S + 1 is skipped because the last warm-up of
 segment S reads the first W samples of S + 1 from the buffer. CONTROL.FLUSH
-and STATUS.FLUSH_BUSY read 1 until the padding is written. A flush with N = 0
-does nothing.
+and STATUS.FLUSH_BUSY read 1 until the padding is written. A flush written
+while the previous flush's skipped segment has not yet been passed waits, with
+FLUSH_BUSY at 1. A flush with N = 0 does nothing.
 
 10.2 Pause
 ----------
@@ -812,8 +824,9 @@ ready still leave.
 
 The tile is sized at 62% utilization of its expected placed area. The placed
 area is about 1.16 times the synthesized area, which covers scan flops, taps,
-the clock tree and repair. The table below derives the first outline, which is
-recomputed from the trial netlist.
+the clock tree and repair. The table below derives the first outline from the
+planned cell count. The flow applies the same two factors to the synthesized
+area of each run, so the outline follows the netlist.
 
 ============================  ==============
 Step                          Value
@@ -828,8 +841,9 @@ Utilization in that outline   61.0%
 
 Rows are 0.27 um high and sites 0.054 um wide, and the outline is rounded to
 both. All 152 pins of the tile other than its supply pins lie on M5 along its
-south edge, in the tile's own coordinates. The tile routes signals on M1 to M6. Its power grid uses straps
-on M5 and M6, and its supply pins are on M6.
+south edge, in the tile's own coordinates, with clk at the centre of the edge.
+The tile routes signals on M1 to M6. Its power grid uses straps on M5 and M6,
+and its supply pins are the M6 straps.
 
 11.2 Top outline
 ----------------
@@ -837,7 +851,10 @@ on M5 and M6, and its supply pins are on M6.
 The tiles sit in two rows of four, with vertical channels of at most 10 um
 between neighbours. The spine runs the full width between the rows and is
 48 um tall. The upper row is placed R0 and the lower row MX, which turns the
-pin edge of each tile toward the spine. The table below derives the outline.
+pin edge of each tile toward the spine. The top's outline follows from the
+tile's, four tile widths and three channels across and two tile heights and
+the spine up, plus margins. The table below derives it from the first tile
+outline.
 
 =========  ===========================  =======
 Dimension  Sum                          Value
@@ -857,8 +874,10 @@ six feeder SRAMs stand in the west half of the spine and the six llr_reorder
 SRAMs in the east half, in pairs of one MY and one R0 macro, whose pin edges
 face a shared logic channel. A macro leaves 14.4 um of the spine's height for
 standard-cell rows. The twelve macros take about 3,400 um², which leaves about
-12,400 um² for the top's logic. At 16,000 cells and the growth factor of
-section 11.1, that logic fills about 22% of it.
+12,400 um² of the spine for the top's logic at the first outline. The spine
+grows in width with the tile, and the channels add rows between the tiles.
+The top's cell count is recounted at its first synthesis (Selenge-MAP Design
+Review, R6), and its placed area must fit these rows at a routable density.
 
 opgen and stall_ctrl sit at the centre of the spine, so that the broadcast and
 the enable reach both ends within one cycle. The stream registers and the LLR
@@ -1000,25 +1019,27 @@ because the early clock pin takes 50 ps from the setup side.
 
 The bench is a self-checking top-level testbench written from this
 specification and the Selenge-MAP Interface Specification. It compares every
-LLR with the reference model. The table below gives its runs.
+LLR with the reference model. The table below gives its eleven runs. Scan
+shift is not covered by the bench, and output data is not checked while its
+valid or frame strobe is 0.
 
-=================  =============================================================
-Run                Content
-=================  =============================================================
-test=workload      sustained stream, cycles_per_4096 and activity for power
-test=stalls        input gaps and stalls at each phase of a lane step, two seeds
-test=operands      update timing, late, full and wrap cases, status bits
-test=resets        resets alone and together, mid-traffic and at minimum length
-test=ring          register access, frame forwarding, ring reset
-test=flush         stream ends of every kind, the next stream's first segment
-test=saturation    largest taps and noise scale, saturated branch metrics
-test=backpressure  random llr_ready on the stalls case, each LLR checked
-=================  =============================================================
+=================  =======  ====================================================================================
+Run                Seeds    Content
+=================  =======  ====================================================================================
+test=workload               sustained stream at full input rate, cycles_per_4096, W, activity for power
+test=stalls        1, 2, 3  input gaps and llr_ready lows at each phase of a lane step and of the run starts
+test=backpressure  8        llr_ready held low until the reorder buffer and sample buffer are full, then a pause
+test=operands      3        update timing, late, full and wrap cases, STATUS bits and their clearing
+test=resets        4, 9     each reset alone and both together at minimum length, mid-traffic and in crossings
+test=ring          5        registers, hop counts, short and long frames, forwarding latency
+test=flush         6        stream ends of each kind, empty flush, the next stream's first segment
+test=saturation    7        largest taps and noise scale, full-scale samples
+=================  =======  ====================================================================================
 
 The reference model is the Python program model/selenge_model.py. Its self-test
 (make model-selftest) checks its invariants and the compare bound and confirms
 that the bench cases are current, and make cases writes the cases into
 tests/cases/. The design review (Selenge-MAP Design Review) names the run that
-covers each finding. This revision precedes the first bench and flow runs. Its
-figures are derived, and none is measured. Results are recorded with the runs
-that produced them.
+covers each finding. The figures in this document are derived, and none is
+measured. Measured results are kept in the run records with the runs that
+produced them.

@@ -187,8 +187,6 @@ module ring_driver
   // --------------------------------------------------------------------------
   // Frames
   // --------------------------------------------------------------------------
-  // A frame is queued to start no earlier than start_tick; one idle cycle is
-  // added after it so that the next frame is a separate one.
   task automatic queue_byte(input logic [7:0] data, input bit frame, input longint start_tick,
                             input logic [7:0] value, input logic [7:0] mask);
     queue_data.push_back(data);
@@ -198,7 +196,9 @@ module ring_driver
     queue_mask.push_back(mask);
   endtask
 
-  // Byte 2 of a read at hop 0 is compared with value under mask.
+  // A frame is queued to start no earlier than start_tick; one idle cycle is
+  // added after it so that the next frame is a separate one. Byte 2 of a
+  // read at hop 0 is compared with value under mask.
   task automatic queue_frame_bytes(input logic [7:0] bytes [16], input int length, input longint start_tick,
                                    input logic [7:0] value, input logic [7:0] mask);
     for (int i = 0; i < length; i++) begin
@@ -299,13 +299,11 @@ module ring_driver
   // output frame strobe must be 0, and bytes driven before m + 2 are dropped.
   task automatic pulse_reset(input int length, output longint release_tick);
     longint fall_tick;
+    unchecked_until = tick + 3;
     @(ticked);
     fall_tick   = tick;
     ring_rst_n  = 1'b0;
     resets_seen = resets_seen + 1;
-    if (checking) begin
-      unchecked_until = fall_tick + 2;
-    end
     quiet_until = fall_tick + length + 3;
     repeat (length) @(ticked);
     ring_rst_n   = 1'b1;

@@ -111,7 +111,7 @@ module selenge_tb;
   // Completion of forked branches; Verilator splits long procedures and
   // loses the synchronization of fork-join across the split, so every fork
   // here is join_none and the caller waits on its flag.
-  bit     branch_done [0:6];
+  bit     branch_done [0:7];
   int     flush_events;
   int     stream_first_beat;
   longint ready_low_cycles;
@@ -223,7 +223,7 @@ module selenge_tb;
   endfunction
 
   // --------------------------------------------------------------------------
-  // Ring register helpers
+  // Ring register tasks
   // --------------------------------------------------------------------------
   task automatic write_control(input bit pause, input bit flush);
     pause_state = pause;
@@ -286,6 +286,9 @@ module selenge_tb;
 
     wait_ring(STATUS_SETTLE_RING_CYCLES);
     u_ring.read(ADDRESS_STATUS, value);
+    if (value[7:3] != 5'b0) begin
+      fail($sformatf("STATUS reads %h, unused bits set", value));
+    end
 
     late_maybe = late_possible || applied_fresh > 0 || applied_stale > 0 || u_stream.sent_late > snap_late
                  || u_stream.sent_late_applied > snap_applied;
@@ -532,6 +535,9 @@ module selenge_tb;
     polls = 0;
     forever begin
       u_ring.read(ADDRESS_CONTROL, control);
+      if (control[7:2] != 6'b0) begin
+        fail($sformatf("CONTROL reads %h, unused bits set", control));
+      end
       if (!control[CONTROL_FLUSH]) begin
         break;
       end
@@ -543,18 +549,32 @@ module selenge_tb;
     end
   endtask
 
-  // The next stream waits until CONTROL.FLUSH reads 0, because FLUSH_BUSY
-  // rises with the ring write and does not show when the core takes the
-  // flush. Padding of at least W samples lies between the write and that
-  // read, so smp_ready must have been 0 for at least one cycle there. Every
-  // other flush also drains and stays silent before the next stream.
+  // Odd flushes wait until CONTROL.FLUSH reads 0, drain, and stay silent
+  // before the next stream. Even flushes offer the next stream as soon as
+  // the core must have taken the flush (64 clk cycles after the write), so
+  // a beat taken while the core pads corrupts the LLRs. Padding of at least
+  // W samples lies between the write and the read of CONTROL.FLUSH = 0, so
+  // smp_ready must have been 0 for at least one cycle there.
   task automatic do_flush(input int index);
     longint low_before;
 
     flush_events = flush_events + 1;
     low_before   = ready_low_cycles;
     write_control(pause_state, 1'b1);
-    poll_flush();
+    if (flush_events % 2 == 1) begin
+      poll_flush();
+    end else begin
+      wait_clk(CROSSING_CLK_CYCLES);
+      u_llr.extend_stream(stream_boundary(index + 1));
+      branch_done[7] = 1'b0;
+      fork
+        begin
+          u_stream.run_until(u_stream.next_control(u_stream.next_event));
+          branch_done[7] = 1'b1;
+        end
+      join_none
+      poll_flush();
+    end
     if (event_field(index, FIELD_BEAT) != stream_first_beat && ready_low_cycles == low_before) begin
       fail($sformatf("flush %0d: smp_ready stayed 1 while the stream was padded", flush_events));
     end
@@ -564,9 +584,12 @@ module selenge_tb;
       u_llr.close_stream();
       wait_clk(150);
       check_status(1'b1);
-      u_ring.expect_register(ADDRESS_STATUS, 8'(1 << STATUS_FLUSH_BUSY), 8'h00, "STATUS.FLUSH_BUSY after a flush");
+      u_ring.expect_register(ADDRESS_STATUS, 8'(1 << STATUS_FLUSH_BUSY), 8'h00,
+                             "STATUS.FLUSH_BUSY after a flush");
+      u_llr.extend_stream(stream_boundary(index + 1));
+    end else begin
+      wait (branch_done[7]);
     end
-    u_llr.extend_stream(stream_boundary(index + 1));
   endtask
 
   // A pause may first wait for a number of lines, so that every run start
@@ -601,7 +624,7 @@ module selenge_tb;
     wait_ring(3);
     ring_reset_alone();
     wait (branch_done[2]);
-    u_ring.expect_register(ADDRESS_CONTROL, 8'h03, 8'h00, "CONTROL after a ring reset");
+    u_ring.expect_register(ADDRESS_CONTROL, 8'hFF, 8'h00, "CONTROL after a ring reset");
     transfers_before = u_llr.transfers;
     start            = cycle;
     while (u_llr.transfers == transfers_before && cycle - start < 3000) begin
@@ -612,8 +635,10 @@ module selenge_tb;
     end
   endtask
 
-  // Reset events rotate through four forms; every one is followed by
-  // further double resets from the idle state at other crossing offsets.
+  // Reset events rotate through four forms: the core alone with PAUSE kept,
+  // the core alone beyond its minimum with a PAUSE write crossing, and both
+  // at their minimum with a ring write or read in flight. Each of the last
+  // two first runs twelve double resets at six crossing offsets.
   task automatic do_reset(input int index);
     int         variant;
     int         offset;
@@ -629,14 +654,13 @@ module selenge_tb;
 
     case (variant)
       0: begin
-        // Core alone; the ring keeps PAUSE and sends it again
+        // Core alone; the ring keeps PAUSE and sends it again within 64
+        // cycles, before the new stream flows
         write_control(1'b1, 1'b0);
         wait_ring(40);
         core_reset(CORE_RESET_MINIMUM, 1'b1, update_at_next_beat(), 1'b1);
         u_llr.start_stream(event_field(index, FIELD_LINE), stream_boundary(index + 1));
-        u_ring.expect_register(ADDRESS_CONTROL, 8'h03, 8'h01, "CONTROL after a core reset");
-        check_status(1'b0);
-        wait_clk(300);
+        wait_clk(CROSSING_CLK_CYCLES);
         transfers_before = u_llr.transfers;
         branch_done[3] = 1'b0;
         fork
@@ -645,6 +669,8 @@ module selenge_tb;
             branch_done[3] = 1'b1;
           end
         join_none
+        u_ring.expect_register(ADDRESS_CONTROL, 8'hFF, 8'h01, "CONTROL after a core reset");
+        check_status(1'b0);
         wait_clk(1000);
         if (u_llr.transfers != transfers_before) begin
           fail("LLRs left while PAUSE held the core after its reset");
@@ -665,19 +691,20 @@ module selenge_tb;
         core_reset(CORE_RESET_MINIMUM + $urandom_range(5), 1'b1, update_at_next_beat(), 1'b1);
         wait (branch_done[4]);
         u_llr.start_stream(event_field(index, FIELD_LINE), stream_boundary(index + 1));
-        u_ring.expect_register(ADDRESS_CONTROL, 8'h03, 8'h01, "CONTROL after a core reset");
+        u_ring.expect_register(ADDRESS_CONTROL, 8'hFF, 8'h01, "CONTROL after a core reset");
         write_control(1'b0, 1'b0);
         check_status(1'b0);
       end
       default: begin
         // Both at their minimum, a write and a read in flight at six offsets
+        offset = (6 * (both_events + seed)) % 36;
         for (int trial = 0; trial < 12; trial++) begin
-          resets_during_transfer((6 * (both_events + seed) + trial / 2) % 36, trial % 2 == 0, 1'b1, 1'b0, 1'b0);
+          resets_during_transfer((offset + trial / 2) % 36, trial % 2 == 0, 1'b1, 1'b0, 1'b0);
         end
-        resets_during_transfer((6 * (both_events + seed)) % 36, variant == 2, 1'b1, update_at_next_beat(), 1'b1);
+        resets_during_transfer(offset, variant == 2, 1'b1, update_at_next_beat(), 1'b1);
         both_events = both_events + 1;
         u_llr.start_stream(event_field(index, FIELD_LINE), stream_boundary(index + 1));
-        u_ring.expect_register(ADDRESS_CONTROL, 8'h03, 8'h00, "CONTROL after both resets");
+        u_ring.expect_register(ADDRESS_CONTROL, 8'hFF, 8'h00, "CONTROL after both resets");
         check_status(1'b0);
       end
     endcase
@@ -788,8 +815,8 @@ module selenge_tb;
     // Every register and unknown addresses
     u_ring.expect_register(ADDRESS_IDENTITY, 8'hFF, IDENTITY_VALUE, "IDENTITY");
     u_ring.expect_register(ADDRESS_WINDOW, 8'hFF, 8'(window), "WINDOW");
-    u_ring.expect_register(ADDRESS_CONTROL, 8'h03, 8'h00, "CONTROL");
-    u_ring.expect_register(ADDRESS_STATUS, 8'h03, 8'h00, "STATUS");
+    u_ring.expect_register(ADDRESS_CONTROL, CONTROL_WITHOUT_FLUSH, 8'h00, "CONTROL");
+    u_ring.expect_register(ADDRESS_STATUS, STATUS_WITHOUT_BUSY, 8'h00, "STATUS");
     for (int address = 4; address < 128; address = address + (address < 16 ? 1 : 11)) begin
       u_ring.expect_register(7'(address), 8'hFF, 8'h00, $sformatf("address %h", address));
     end
@@ -807,11 +834,16 @@ module selenge_tb;
 
     // CONTROL.PAUSE and STATUS write-1-to-clear with nothing set
     write_control(1'b1, 1'b0);
-    u_ring.expect_register(ADDRESS_CONTROL, 8'h03, 8'h01, "CONTROL after PAUSE");
+    u_ring.expect_register(ADDRESS_CONTROL, CONTROL_WITHOUT_FLUSH, 8'h01, "CONTROL after PAUSE");
     write_control(1'b0, 1'b0);
-    u_ring.expect_register(ADDRESS_CONTROL, 8'h03, 8'h00, "CONTROL after clearing PAUSE");
-    u_ring.write(ADDRESS_STATUS, 8'h07);
-    u_ring.expect_register(ADDRESS_STATUS, 8'h03, 8'h00, "STATUS after write-1-to-clear");
+    u_ring.expect_register(ADDRESS_CONTROL, CONTROL_WITHOUT_FLUSH, 8'h00, "CONTROL after clearing PAUSE");
+    u_ring.write(ADDRESS_STATUS, 8'hFF);
+    u_ring.expect_register(ADDRESS_STATUS, STATUS_WITHOUT_BUSY, 8'h00, "STATUS after write-1-to-clear");
+
+    // Unused bits read 0
+    u_ring.write(ADDRESS_CONTROL, 8'hFD);
+    u_ring.expect_register(ADDRESS_CONTROL, CONTROL_WITHOUT_FLUSH, 8'h01, "CONTROL after writing unused bits");
+    write_control(1'b0, 1'b0);
 
     // Hop counts 1 to 127: forwarded decremented, never executed
     for (int hops = 1; hops < 128; hops++) begin
@@ -832,7 +864,7 @@ module selenge_tb;
       bytes[3] = 8'($urandom());
       u_ring.raw_frame(bytes, 3 + i % 2, 1, '0, '0);
     end
-    u_ring.expect_register(ADDRESS_CONTROL, 8'h03, 8'h00, "CONTROL after forwarded and spent writes");
+    u_ring.expect_register(ADDRESS_CONTROL, CONTROL_WITHOUT_FLUSH, 8'h00, "CONTROL after forwarded and spent writes");
 
     // Short frames are forwarded with the hop rule and not executed
     for (int length = 1; length <= 2; length++) begin
@@ -842,7 +874,7 @@ module selenge_tb;
         u_ring.raw_frame(bytes, length, 1, '0, '0);
       end
     end
-    u_ring.expect_register(ADDRESS_CONTROL, 8'h03, 8'h00, "CONTROL after short frames");
+    u_ring.expect_register(ADDRESS_CONTROL, CONTROL_WITHOUT_FLUSH, 8'h00, "CONTROL after short frames");
 
     // Long frames execute with byte 2; further bytes pass
     bytes[0] = 8'h00;
@@ -870,7 +902,7 @@ module selenge_tb;
       u_ring.raw_frame(bytes, 3, 1, '0, '0);
       bytes[1] = {1'b0, ADDRESS_CONTROL};
       bytes[2] = 8'($urandom());
-      u_ring.raw_frame(bytes, 3, 1, {7'b0, i[0]}, 8'h03);
+      u_ring.raw_frame(bytes, 3, 1, {7'b0, i[0]}, CONTROL_WITHOUT_FLUSH);
     end
     write_control(1'b0, 1'b0);
   endtask

@@ -53,8 +53,14 @@ package selenge_tb_pkg;
   localparam int STATUS_OPD_FULL   = 1;
   localparam int STATUS_FLUSH_BUSY = 2;
 
-  // STATUS copy follows the core within 16 ring_clk cycles; the bench waits
-  // twice that after every change it wants to see.
+  // Bits that read back steadily while a flush may be running
+  localparam logic [7:0] CONTROL_WITHOUT_FLUSH = 8'hFD;
+  localparam logic [7:0] STATUS_WITHOUT_BUSY   = 8'hFB;
+
+  // A CONTROL write or STATUS clear acts in the core within 64 clk cycles,
+  // and STATUS follows the core within 16 ring_clk cycles. The bench waits
+  // 32 ring_clk cycles after every change it wants to see in STATUS.
+  localparam int CROSSING_CLK_CYCLES       = 64;
   localparam int STATUS_SETTLE_RING_CYCLES = 32;
 
   // --------------------------------------------------------------------------

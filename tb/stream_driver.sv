@@ -51,27 +51,27 @@ module stream_driver
   int coincide_percent;
 
   initial begin
-    smp_valid        = 1'b0;
-    smp_data         = '0;
-    opd_valid        = 1'b0;
-    opd_data         = '0;
-    opd_tag          = '0;
-    next_beat        = 0;
-    next_event       = 0;
-    presenting       = 1'b0;
-    ready_seen       = 1'b0;
-    cycle            = 0;
-    sent_late        = 0;
-    sent_dropped     = 0;
+    smp_valid         = 1'b0;
+    smp_data          = '0;
+    opd_valid         = 1'b0;
+    opd_data          = '0;
+    opd_tag           = '0;
+    next_beat         = 0;
+    next_event        = 0;
+    presenting        = 1'b0;
+    ready_seen        = 1'b0;
+    cycle             = 0;
+    sent_late         = 0;
+    sent_dropped      = 0;
     sent_late_applied = 0;
-    gap_percent      = 0;
-    gap_period       = 0;
-    gap_length       = 0;
-    gap_phase        = 0;
-    burst_percent    = 0;
-    burst_maximum    = 0;
-    burst_left       = 0;
-    coincide_percent = 50;
+    gap_percent       = 0;
+    gap_period        = 0;
+    gap_length        = 0;
+    gap_phase         = 0;
+    burst_percent     = 0;
+    burst_maximum     = 0;
+    burst_left        = 0;
+    coincide_percent  = 50;
   end
 
   always @(negedge clk) begin

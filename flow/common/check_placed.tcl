@@ -139,6 +139,47 @@ if {[catch {check_placement -verbose -report_file_name $out_dir/placement_$mode.
 }
 
 # ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+set die    [$block getDieArea]
+set grid   [[[ord::get_db] getTech] getManufacturingGrid]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+
+set illegal 0
+foreach macro $macros {
+  set box [$macro getBBox]
+  if {![$macro isFixed]
+      || [$box xMin] < [$die xMin] || [$box yMin] < [$die yMin]
+      || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]
+      || [$box xMin] % $grid != 0 || [$box yMin] % $grid != 0} {
+    incr illegal
+  }
+}
+
+# Overlapping macros
+foreach first $macros {
+  foreach second $macros {
+    if {[$first getName] >= [$second getName]} {
+      continue
+    }
+    set a [$first getBBox]
+    set b [$second getBBox]
+    if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax]
+        && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+      incr illegal
+    }
+  }
+}
+if {$illegal > 0} {
+  fail "$illegal macros are loose, off the grid, outside the die or overlapping"
+}
+
+# ------------------------------------------------------------------------------
 # Supplies
 # ------------------------------------------------------------------------------
 set floating 0

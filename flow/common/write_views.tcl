@@ -43,11 +43,12 @@ write_timing_model -library_name ${design}_$corner -cell_name $design \
 # Abstract
 # ------------------------------------------------------------------------------
 # Before routing only the grid's layers hold shapes, so every routing layer up
-# to the top one is obstructed over the core here. The pins lie in the margin
-# outside the core and stay open.
+# to the top one is obstructed from the core's lower edge to the top of the
+# die. The pins lie in the margin below the core and stay open.
 if {$corner eq [lindex $::env(CORNERS) 0]} {
   set block [ord::get_db_block]
   set core  [$block getCoreArea]
+  set die   [$block getDieArea]
   set tech  [[ord::get_db] getTech]
   set top_level [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
   foreach layer [$tech getLayers] {
@@ -56,7 +57,7 @@ if {$corner eq [lindex $::env(CORNERS) 0]} {
       continue
     }
     odb::dbObstruction_create $block $layer \
-      [$core xMin] [$core yMin] [$core xMax] [$core yMax]
+      [$die xMin] [$core yMin] [$die xMax] [$die yMax]
   }
-  write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
+  write_abstract_lef $out_dir/$design.lef
 }

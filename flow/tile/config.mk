@@ -29,15 +29,18 @@ export ABC_CLOCK_PERIOD_IN_PS  = 1111
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
-# The stock adder map (FAx1, HAxp5) and Yosys's own ABC pass give slow
-# arithmetic on ASAP7, so the adders go through the flow's ABC speed script.
-# With the stock mapping the tile missed the clock by 315 ps at placement.
-export ADDER_MAP_FILE =
-export SYNTH_ARGS     = -noabc
+# Two mappings are kept. The stock one uses the platform's adder map (FAx1,
+# HAxp5) and LVT and RVT only. The speed one maps adders through ABC's speed
+# script and allows SLVT, which the specification holds to 32% of cells. LVT
+# comes first in both and gives the flops and clock buffers.
+TILE_MAPPING ?= stock
 
-# LVT first gives the flops and clock buffers; SLVT is measured against the
-# specification's ceiling of 32% of cells.
-export ASAP7_USE_VT = LVT RVT SLVT
+ifeq ($(TILE_MAPPING),speed)
+export ADDER_MAP_FILE =
+export ASAP7_USE_VT   = LVT RVT SLVT
+else
+export ASAP7_USE_VT   = LVT RVT
+endif
 
 # ------------------------------------------------------------------------------
 # Corners

@@ -6,8 +6,13 @@ TILE_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 FLOW_HOME    ?= /opt/orfs/flow
 
 TILE_BUILD   ?= $(TILE_ROOT)/build/selenge_tile
-TILE_VARIANT ?= base
 TILE_CORES   ?= 4
+
+# The stock mapping builds in the base variant and the speed mapping beside
+# it, so that both stay runnable (TILE_MAPPING=speed).
+TILE_MAPPING ?= stock
+TILE_VARIANT := $(if $(filter stock,$(TILE_MAPPING)),base,$(TILE_MAPPING))
+TILE_OUT     := $(TILE_BUILD)$(if $(filter base,$(TILE_VARIANT)),,/$(TILE_VARIANT))
 
 TILE_RESULTS := $(TILE_BUILD)/results/asap7/selenge_tile/$(TILE_VARIANT)
 TILE_REPORTS := $(TILE_BUILD)/reports/asap7/selenge_tile/$(TILE_VARIANT)
@@ -23,6 +28,7 @@ TILE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
               WORK_HOME=$(TILE_BUILD) \
               FLOW_VARIANT=$(TILE_VARIANT) \
               NUM_CORES=$(TILE_CORES) \
+              TILE_MAPPING=$(TILE_MAPPING) \
               DONT_USE_CELLS='$(TILE_DONT_USE)'
 
 # ------------------------------------------------------------------------------
@@ -47,53 +53,53 @@ TILE_CHECK_INPUTS     = $(TILE_ROOT)/flow/common/check_placed.tcl \
 # digest OUTPUT, UPSTREAM DIGEST, FILES...
 define tile_digest
 	@mkdir -p $(dir $(1))
-	@( cd $(TILE_ROOT) && echo '$(TILE_DONT_USE)' && cat $(2) && sha256sum $(patsubst $(TILE_ROOT)/%,%,$(3)) ) > $(1).new
+	@( cd $(TILE_ROOT) && echo '$(TILE_DONT_USE) $(TILE_MAPPING)' && cat $(2) && sha256sum $(patsubst $(TILE_ROOT)/%,%,$(3)) ) > $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
 .PHONY: tile-digests
 tile-digests:
 
-$(TILE_BUILD)/synth.sha256: tile-digests
+$(TILE_OUT)/synth.sha256: tile-digests
 	$(call tile_digest,$@,/dev/null,$(TILE_SYNTH_INPUTS))
 
-$(TILE_BUILD)/floorplan.sha256: $(TILE_BUILD)/synth.sha256 tile-digests
+$(TILE_OUT)/floorplan.sha256: $(TILE_OUT)/synth.sha256 tile-digests
 	$(call tile_digest,$@,$<,$(TILE_FLOORPLAN_INPUTS))
 
-$(TILE_BUILD)/place.sha256: $(TILE_BUILD)/floorplan.sha256 tile-digests
+$(TILE_OUT)/place.sha256: $(TILE_OUT)/floorplan.sha256 tile-digests
 	$(call tile_digest,$@,$<,$(TILE_PLACE_INPUTS))
 
-$(TILE_BUILD)/check.sha256: $(TILE_BUILD)/place.sha256 tile-digests
+$(TILE_OUT)/check.sha256: $(TILE_OUT)/place.sha256 tile-digests
 	$(call tile_digest,$@,$<,$(TILE_CHECK_INPUTS))
 
 # ------------------------------------------------------------------------------
 # Stages
 # ------------------------------------------------------------------------------
-$(TILE_RESULTS)/1_synth.odb: $(TILE_BUILD)/synth.sha256
+$(TILE_RESULTS)/1_synth.odb: $(TILE_OUT)/synth.sha256
 	$(TILE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
-$(TILE_RESULTS)/2_floorplan.odb: $(TILE_BUILD)/floorplan.sha256 | $(TILE_RESULTS)/1_synth.odb
+$(TILE_RESULTS)/2_floorplan.odb: $(TILE_OUT)/floorplan.sha256 | $(TILE_RESULTS)/1_synth.odb
 	$(TILE_ORFS) do-floorplan
 
-$(TILE_RESULTS)/3_3_place_gp.odb: $(TILE_BUILD)/place.sha256 | $(TILE_RESULTS)/2_floorplan.odb
+$(TILE_RESULTS)/3_3_place_gp.odb: $(TILE_OUT)/place.sha256 | $(TILE_RESULTS)/2_floorplan.odb
 	$(TILE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(TILE_BUILD)/placed.odb: $(TILE_RESULTS)/3_3_place_gp.odb
+$(TILE_OUT)/placed.odb: $(TILE_RESULTS)/3_3_place_gp.odb
 	cp $< $@
 
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
-$(TILE_BUILD)/check.log: $(TILE_BUILD)/check.sha256 | $(TILE_BUILD)/placed.odb
-	$(TILE_ORFS) CHECK_ODB=$(TILE_BUILD)/placed.odb do-check-placed
-	$(TILE_ORFS) CHECK_ODB=$(TILE_BUILD)/placed.odb do-check-floorplan > $@.new
+$(TILE_OUT)/check.log: $(TILE_OUT)/check.sha256 | $(TILE_OUT)/placed.odb
+	$(TILE_ORFS) CHECK_ODB=$(TILE_OUT)/placed.odb do-check-placed
+	$(TILE_ORFS) CHECK_ODB=$(TILE_OUT)/placed.odb do-check-floorplan > $@.new
 	mv $@.new $@
 
 # A copy of the placed tile with the clock pin moved to the left edge must
 # fail the floorplan check on that pin.
-TILE_BAD_COPY = $(TILE_BUILD)/negative/moved_pin.odb
+TILE_BAD_COPY = $(TILE_OUT)/negative/moved_pin.odb
 
-$(TILE_BAD_COPY): $(TILE_BUILD)/placed.odb
+$(TILE_BAD_COPY): $(TILE_OUT)/placed.odb
 	@mkdir -p $(@D)
 	printf '%s\n' \
 	  'read_db $<' \
@@ -101,7 +107,7 @@ $(TILE_BAD_COPY): $(TILE_BUILD)/placed.odb
 	  'write_db $@' > $(@D)/move_pin.tcl
 	openroad -no_splash -exit $(@D)/move_pin.tcl > $(@D)/move_pin.log 2>&1
 
-$(TILE_BUILD)/negative/check.log: $(TILE_BAD_COPY) $(TILE_BUILD)/check.sha256
+$(TILE_OUT)/negative/check.log: $(TILE_BAD_COPY) $(TILE_OUT)/check.sha256
 	! $(TILE_ORFS) CHECK_ODB=$< CHECK_REPORT_DIR=$(@D) do-check-floorplan > $@.new
 	grep -q "^FAIL  signal pins off their edge" $@.new
 	mv $@.new $@
@@ -109,10 +115,10 @@ $(TILE_BUILD)/negative/check.log: $(TILE_BAD_COPY) $(TILE_BUILD)/check.sha256
 # ------------------------------------------------------------------------------
 # Views for the top
 # ------------------------------------------------------------------------------
-TILE_VIEWS = $(TILE_BUILD)/abstract
+TILE_VIEWS = $(TILE_OUT)/abstract
 
-$(TILE_VIEWS)/selenge_tile.lef: $(TILE_BUILD)/check.sha256 | $(TILE_BUILD)/placed.odb
-	$(TILE_ORFS) CHECK_ODB=$(TILE_BUILD)/placed.odb VIEW_DIR=$(TILE_VIEWS) do-write-views
+$(TILE_VIEWS)/selenge_tile.lef: $(TILE_OUT)/check.sha256 | $(TILE_OUT)/placed.odb
+	$(TILE_ORFS) CHECK_ODB=$(TILE_OUT)/placed.odb VIEW_DIR=$(TILE_VIEWS) do-write-views
 
 # ------------------------------------------------------------------------------
 # Entry points
@@ -123,9 +129,9 @@ tile-synth: $(TILE_RESULTS)/1_synth.odb
 
 tile-floorplan: $(TILE_RESULTS)/2_floorplan.odb
 
-tile-place: $(TILE_BUILD)/placed.odb
+tile-place: $(TILE_OUT)/placed.odb
 
-tile-check: $(TILE_BUILD)/check.log $(TILE_BUILD)/negative/check.log
+tile-check: $(TILE_OUT)/check.log $(TILE_OUT)/negative/check.log
 
 tile-abstract: $(TILE_VIEWS)/selenge_tile.lef
 

@@ -40,8 +40,6 @@ export ADDITIONAL_LEFS  = $(TILE_LEF) $(SRAM_LEF)
 export ADDITIONAL_LIBS  = $(TILE_SLOW_LIB) $(SRAM_LIB)
 export GDS_ALLOW_EMPTY  = fake.*
 
-export TILE_LEF
-
 # ----------------------------------------------------------------------------
 # Corners
 # ----------------------------------------------------------------------------
@@ -85,18 +83,19 @@ export DIE_AREA          = $(wordlist 1,4,$(TOP_OUTLINE))
 export CORE_AREA         = $(wordlist 5,8,$(TOP_OUTLINE))
 export TOP_CHANNEL_WIDTH
 
-export POST_FLOORPLAN_TCL  = $(TOP_DIR)/scan.tcl
-export SCAN_REPLACE_TCL    = $(PROJECT_ROOT)/flow/common/scan_replace.tcl
-export SCAN_ENABLE_PORT    = scan_en
+export POST_FLOORPLAN_TCL   = $(TOP_DIR)/scan.tcl
+export SCAN_REPLACE_TCL     = $(PROJECT_ROOT)/flow/common/scan_replace.tcl
+export SCAN_ENABLE_PORT     = scan_en
 
-export MACRO_PLACEMENT_TCL = $(TOP_DIR)/floorplan.tcl
-export PDN_TCL             = $(TOP_DIR)/pdn.tcl
-export MACRO_ROWS_HALO_X   = 2.0
-export MACRO_ROWS_HALO_Y   = 2.0
-export MACRO_PLACE_HALO    = 2 2
+export MACRO_PLACEMENT_TCL  = $(TOP_DIR)/floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_DIR)/keepouts.tcl
+export PDN_TCL              = $(TOP_DIR)/pdn.tcl
+export MACRO_ROWS_HALO_X    = 2.0
+export MACRO_ROWS_HALO_Y    = 2.0
+export MACRO_PLACE_HALO     = 2 2
 
-export IO_PLACER_H         = M6
-export IO_PLACER_V         = M7
+export IO_PLACER_H          = M6
+export IO_PLACER_V          = M7
 
 # ----------------------------------------------------------------------------
 # Routing layers

@@ -85,4 +85,26 @@ report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_check_types -max_slew -max_capacitance -violators
 report_checks -path_delay max -group_path_count 12 -format end -digits 1
-report_checks -path_delay max -group_path_count 3 -fields {fanout capacitance slew} -digits 1
+report_checks -path_delay max -path_group clk -group_path_count 3 -fields {fanout capacitance slew} -digits 1
+
+# ----------------------------------------------------------------------------
+# Failing endpoints by unit
+# ----------------------------------------------------------------------------
+
+array set failing {}
+array set worst   {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+  set endpoint [get_full_name [$path_end pin]]
+  set unit     [lindex [split $endpoint /] 0]
+  set slack    [sta::time_sta_ui [$path_end slack]]
+  incr failing($unit)
+  if {![info exists worst($unit)] || $slack < $worst($unit)} {
+    set worst($unit) $slack
+  }
+}
+
+puts ""
+puts "Failing setup endpoints of $stage by unit"
+foreach unit [lsort [array names failing]] {
+  puts [format "  %-24s %8d  worst %8.1f ps" $unit $failing($unit) $worst($unit)]
+}

@@ -28,7 +28,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 TOP_SCRIPTS     := flow/top/top.mk flow/top/config.mk flow/top/outline.py
 TOP_CONSTRAINTS := constraints/selenge_top.sdc constraints/selenge_top_scan.sdc
-TOP_HOOKS       := flow/top/scan.tcl flow/common/scan_replace.tcl \
+TOP_HOOKS       := flow/top/scan.tcl flow/top/keepouts.tcl flow/common/scan_replace.tcl \
                    flow/common/connect_supplies.tcl
 
 TOP_SYNTH_INPUTS = $(sort $(wildcard rtl/lib/*.sv rtl/top/*.sv)) \

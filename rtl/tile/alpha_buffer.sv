@@ -1,5 +1,5 @@
 // ============================================================================
-// alpha_buffer.sv : one window of forward metrics per lane
+// alpha_buffer.sv : one window of relative forward metrics per lane
 // ============================================================================
 
 module alpha_buffer #(
@@ -15,19 +15,31 @@ module alpha_buffer #(
   input  logic [3:0][8:0]         write_metric,
   input  logic                    read_lane,
   input  logic [ADDRESS_BITS-1:0] read_address,
-  output logic [3:0][8:0]         read_metric
+  output logic [3:1][8:0]         read_relative
 );
+
+  // --------------------------------------------------------------------------
+  // Relative metrics
+  // --------------------------------------------------------------------------
+
+  // The LLR unit uses only the metrics relative to state -3, so only those
+  // three are stored.
+  logic [3:1][8:0] write_relative;
+
+  for (genvar state = 1; state < 4; state++) begin : g_relative
+    assign write_relative[state] = write_metric[state] - write_metric[0];
+  end
 
   // --------------------------------------------------------------------------
   // Entries
   // --------------------------------------------------------------------------
 
-  logic [35:0] masked [2 * WINDOW];
+  logic [26:0] masked [2 * WINDOW];
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     for (genvar index = 0; index < WINDOW; index++) begin : g_entry
       logic        entry_clk;
-      logic [35:0] entry_q;
+      logic [26:0] entry_q;
       logic        read_select;
 
       clock_gate u_gate (
@@ -38,11 +50,11 @@ module alpha_buffer #(
       );
 
       always_ff @(posedge entry_clk) begin
-        entry_q <= write_metric;
+        entry_q <= write_relative;
       end
 
       assign read_select                   = (read_lane == 1'(lane)) & (read_address == ADDRESS_BITS'(index));
-      assign masked[WINDOW * lane + index] = {36{read_select}} & entry_q;
+      assign masked[WINDOW * lane + index] = {27{read_select}} & entry_q;
     end
   end
 
@@ -51,9 +63,9 @@ module alpha_buffer #(
   // --------------------------------------------------------------------------
 
   always_comb begin
-    read_metric = '0;
+    read_relative = '0;
     for (int index = 0; index < 2 * WINDOW; index++) begin
-      read_metric = read_metric | masked[index];
+      read_relative = read_relative | masked[index];
     end
   end
 

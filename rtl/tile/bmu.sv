@@ -28,38 +28,67 @@ module bmu (
   );
 
   // --------------------------------------------------------------------------
+  // Carry-save row
+  // --------------------------------------------------------------------------
+
+  // Returns {carry, sum}. The top carry is dropped because every sum in this
+  // unit is taken modulo 2^20.
+  function automatic logic [39:0] compress(
+    input logic [19:0] first,
+    input logic [19:0] second,
+    input logic [19:0] third
+  );
+    logic [18:0] majority;
+
+    majority = (first[18:0] & second[18:0]) | (first[18:0] & third[18:0]) | (second[18:0] & third[18:0]);
+    return {majority, 1'b0, first ^ second ^ third};
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Stage 1: products in carry-save form
   // --------------------------------------------------------------------------
 
-  logic [19:0] zero_sum;
-  logic [19:0] zero_carry;
-  logic [19:0] one_sum;
-  logic [19:0] one_carry;
+  // Product 0 is y * a0 and product 1 is y * a1. The partial products are
+  // sign-extended to 20 bits, so that sum + carry equals the product modulo
+  // 2^20 and three times the product can be formed from them. The sign bit
+  // of the sample has weight -2^7, which enters as the inverted row plus one
+  // bit at position 7.
+  logic [1:0][19:0] product_sum_q;
+  logic [1:0][19:0] product_carry_q;
 
-  carry_save_multiplier u_product_zero (
-    .multiplier   (sample),
-    .multiplicand (taps[9:0]),
-    .sum          (zero_sum),
-    .carry        (zero_carry)
-  );
+  for (genvar product = 0; product < 2; product++) begin : g_product
+    logic signed [9:0]  multiplicand;
+    logic        [19:0] extended;
+    logic [8:0][19:0]   row;
+    logic [39:0]        level_one [3];
+    logic [39:0]        level_two [2];
+    logic [39:0]        level_three;
+    logic [39:0]        level_four;
 
-  carry_save_multiplier u_product_one (
-    .multiplier   (sample),
-    .multiplicand (taps[19:10]),
-    .sum          (one_sum),
-    .carry        (one_carry)
-  );
+    assign multiplicand = taps[10 * product +: 10];
+    assign extended     = 20'(multiplicand);
 
-  logic [19:0] zero_sum_q;
-  logic [19:0] zero_carry_q;
-  logic [19:0] one_sum_q;
-  logic [19:0] one_carry_q;
+    for (genvar i = 0; i < 7; i++) begin : g_row
+      assign row[i] = sample[i] ? (extended << i) : '0;
+    end
 
-  always_ff @(posedge gated_clk) begin
-    zero_sum_q   <= zero_sum;
-    zero_carry_q <= zero_carry;
-    one_sum_q    <= one_sum;
-    one_carry_q  <= one_carry;
+    assign row[7] = sample[7] ? (~extended << 7) : '0;
+    assign row[8] = {12'd0, sample[7], 7'd0};
+
+    // nine rows to two
+    for (genvar i = 0; i < 3; i++) begin : g_level_one
+      assign level_one[i] = compress(row[3 * i], row[3 * i + 1], row[3 * i + 2]);
+    end
+
+    assign level_two[0] = compress(level_one[0][19:0], level_one[0][39:20], level_one[1][19:0]);
+    assign level_two[1] = compress(level_one[1][39:20], level_one[2][19:0], level_one[2][39:20]);
+    assign level_three  = compress(level_two[0][19:0], level_two[0][39:20], level_two[1][19:0]);
+    assign level_four   = compress(level_three[19:0], level_three[39:20], level_two[1][39:20]);
+
+    always_ff @(posedge gated_clk) begin
+      product_sum_q[product]   <= level_four[19:0];
+      product_carry_q[product] <= level_four[39:20];
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -67,37 +96,32 @@ module bmu (
   // --------------------------------------------------------------------------
 
   // Single products fit in 18 bits, so only those are registered.
-  // verilator lint_off UNUSEDSIGNAL
-  logic [19:0] single_zero;
-  logic [19:0] single_one;
-  // verilator lint_on UNUSEDSIGNAL
-  logic [19:0] triple_zero;
-  logic [19:0] triple_one;
+  logic signed [17:0] single_q [2];
+  logic        [19:0] triple_q [2];
 
-  product_multiples u_multiples_zero (
-    .sum    (zero_sum_q),
-    .carry  (zero_carry_q),
-    .single (single_zero),
-    .triple (triple_zero)
-  );
+  for (genvar product = 0; product < 2; product++) begin : g_multiple
+    logic [19:0] sum;
+    logic [19:0] carry;
+    // verilator lint_off UNUSEDSIGNAL
+    logic [19:0] single;
+    // verilator lint_on UNUSEDSIGNAL
+    logic [39:0] first_row;
+    logic [39:0] second_row;
+    logic [19:0] triple;
 
-  product_multiples u_multiples_one (
-    .sum    (one_sum_q),
-    .carry  (one_carry_q),
-    .single (single_one),
-    .triple (triple_one)
-  );
+    assign sum    = product_sum_q[product];
+    assign carry  = product_carry_q[product];
+    assign single = sum + carry;
 
-  logic signed [17:0] single_zero_q;
-  logic signed [17:0] single_one_q;
-  logic        [19:0] triple_zero_q;
-  logic        [19:0] triple_one_q;
+    // 3 (s + c) = s + c + 2s + 2c
+    assign first_row  = compress(sum, carry, {sum[18:0], 1'b0});
+    assign second_row = compress(first_row[19:0], first_row[39:20], {carry[18:0], 1'b0});
+    assign triple     = second_row[19:0] + second_row[39:20];
 
-  always_ff @(posedge gated_clk) begin
-    single_zero_q <= single_zero[17:0];
-    single_one_q  <= single_one[17:0];
-    triple_zero_q <= triple_zero;
-    triple_one_q  <= triple_one;
+    always_ff @(posedge gated_clk) begin
+      single_q[product] <= single[17:0];
+      triple_q[product] <= triple;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -112,8 +136,8 @@ module bmu (
   logic [19:0] single_zero_wide;
   logic [19:0] single_one_wide;
 
-  assign single_zero_wide = 20'(single_zero_q);
-  assign single_one_wide  = 20'(single_one_q);
+  assign single_zero_wide = 20'(single_q[0]);
+  assign single_one_wide  = 20'(single_q[1]);
 
   logic [13:0] value [16];
 
@@ -133,18 +157,16 @@ module bmu (
       logic [19:0] mirror_first;
       logic [19:0] mirror_second;
       logic [19:0] mirror_third;
-      logic [19:0] direct_sum;
-      logic [19:0] direct_carry;
-      logic [19:0] mirror_sum;
-      logic [19:0] mirror_carry;
+      logic [39:0] direct_row;
+      logic [39:0] mirror_row;
       // The six fraction bits only carry into the kept bits.
       // verilator lint_off UNUSEDSIGNAL
       logic [19:0] direct_total;
       logic [19:0] mirror_total;
       // verilator lint_on UNUSEDSIGNAL
 
-      assign term_zero     = (iv == 1) ? triple_zero_q : single_zero_wide;
-      assign term_one      = (iu == 0 || iu == 3) ? triple_one_q : single_one_wide;
+      assign term_zero     = (iv == 1) ? triple_q[0] : single_zero_wide;
+      assign term_one      = (iu == 0 || iu == 3) ? triple_q[1] : single_one_wide;
       assign constant_high = 14'(signed'(negated_constants[INDEX]));
 
       if (U_UP) begin : g_up
@@ -163,24 +185,11 @@ module bmu (
         assign mirror_third  = {constant_high, 6'd1};
       end
 
-      carry_save #(.WIDTH(20)) u_direct (
-        .first  (direct_first),
-        .second (direct_second),
-        .third  (direct_third),
-        .sum    (direct_sum),
-        .carry  (direct_carry)
-      );
+      assign direct_row = compress(direct_first, direct_second, direct_third);
+      assign mirror_row = compress(mirror_first, mirror_second, mirror_third);
 
-      carry_save #(.WIDTH(20)) u_mirror (
-        .first  (mirror_first),
-        .second (mirror_second),
-        .third  (mirror_third),
-        .sum    (mirror_sum),
-        .carry  (mirror_carry)
-      );
-
-      assign direct_total  = direct_sum + direct_carry;
-      assign mirror_total  = mirror_sum + mirror_carry;
+      assign direct_total  = direct_row[19:0] + direct_row[39:20];
+      assign mirror_total  = mirror_row[19:0] + mirror_row[39:20];
       assign value[DIRECT] = direct_total[19:6];
       assign value[MIRROR] = mirror_total[19:6];
     end
@@ -233,22 +242,26 @@ module bmu (
   // --------------------------------------------------------------------------
 
   // A penalty is the distance of its value to the quarter maximum plus the
-  // distance of that quarter to the largest quarter, limited to 123. Both
-  // parts are limited to 123 first, which leaves the limited sum unchanged.
+  // distance of that quarter to the largest quarter, limited to 123. Each
+  // part is first limited to 127 from its upper bits alone, which leaves the
+  // limited sum unchanged and keeps a constant compare out of this stage.
+  localparam logic [6:0] PART_LIMIT = 7'd127;
+
   logic [6:0] inner_distance [16];
 
   for (genvar i = 0; i < 16; i++) begin : g_inner
     logic [13:0] distance;
 
     assign distance          = quarter_maximum_q[i / 4] - held_value_q[i];
-    assign inner_distance[i] = (distance > 14'(PENALTY_LIMIT)) ? PENALTY_LIMIT : distance[6:0];
+    assign inner_distance[i] = (|distance[13:7]) ? PART_LIMIT : distance[6:0];
   end
 
-  // Every pair of quarters is compared at once. A winner beats every later
-  // quarter and is beaten by no earlier one, so a tie goes to the lower index.
-  // A loser's distance is held as a 7-bit part and a +1 bit when it comes
-  // from a negative difference, so that no negation adder is needed.
-  logic [3:0][3:0] beats;
+  // Every pair of quarters is compared at once, and for each pair the
+  // distance of either quarter to the other is kept, limited, for the case
+  // that it loses. A loser's distance is held as a 7-bit part and a +1 bit
+  // when it comes from a negative difference, so that no negation adder is
+  // needed.
+  logic [3:0][3:0]      ahead;
   logic [3:0][3:0][6:0] loser_distance;
   logic [3:0][3:0]      loser_increment;
 
@@ -258,72 +271,79 @@ module bmu (
         logic signed [14:0] difference;
         logic               positive_large;
         logic               negative_large;
+        logic               ahead_q;
+        logic [6:0]         second_distance_q;
+        logic [6:0]         first_distance_q;
+        logic               first_increment_q;
 
         assign difference     = 15'(quarter_maximum_q[p]) - 15'(quarter_maximum_q[q]);
-        assign positive_large = (difference > 15'sd122);
-        assign negative_large = (difference < -15'sd122);
+        assign positive_large = ~difference[14] & (|difference[13:7]);
+        assign negative_large = difference[14] & ~(&difference[13:7]);
 
-        assign beats[p][q] = ~difference[14];
-        assign beats[q][p] = difference[14];
+        always_ff @(posedge gated_clk) begin
+          ahead_q           <= ~difference[14];
+          second_distance_q <= positive_large ? PART_LIMIT : difference[6:0];
+          first_distance_q  <= negative_large ? PART_LIMIT : ~difference[6:0];
+          first_increment_q <= ~negative_large;
+        end
 
         // q loses to p
-        assign loser_distance[p][q]  = positive_large ? PENALTY_LIMIT : difference[6:0];
+        assign ahead[p][q]           = ahead_q;
+        assign loser_distance[p][q]  = second_distance_q;
         assign loser_increment[p][q] = 1'b0;
 
         // p loses to q
-        assign loser_distance[q][p]  = negative_large ? PENALTY_LIMIT : ~difference[6:0];
-        assign loser_increment[q][p] = ~negative_large;
+        assign ahead[q][p]           = ~ahead_q;
+        assign loser_distance[q][p]  = first_distance_q;
+        assign loser_increment[q][p] = first_increment_q;
       end else if (p == q) begin : g_same
-        assign beats[p][q]           = 1'b1;
+        assign ahead[p][q]           = 1'b1;
         assign loser_distance[p][q]  = '0;
         assign loser_increment[p][q] = 1'b0;
       end
     end
   end
 
-  logic [3:0]      winner;
-  logic [3:0][6:0] outer_distance;
-  logic [3:0]      outer_increment;
-
-  for (genvar p = 0; p < 4; p++) begin : g_winner
-    assign winner[p] = &beats[p];
-  end
-
-  always_comb begin
-    outer_distance  = '0;
-    outer_increment = '0;
-    for (int q = 0; q < 4; q++) begin
-      for (int p = 0; p < 4; p++) begin
-        outer_distance[q]  = outer_distance[q] | ({7{winner[p]}} & loser_distance[p][q]);
-        outer_increment[q] = outer_increment[q] | (winner[p] & loser_increment[p][q]);
-      end
-    end
-  end
-
-  logic [6:0] inner_distance_q  [16];
-  logic [6:0] outer_distance_q  [4];
-  logic [3:0] outer_increment_q;
+  logic [6:0] inner_distance_q [16];
 
   always_ff @(posedge gated_clk) begin
     for (int i = 0; i < 16; i++) begin
       inner_distance_q[i] <= inner_distance[i];
     end
-    for (int q = 0; q < 4; q++) begin
-      outer_distance_q[q] <= outer_distance[q];
-    end
-    outer_increment_q <= outer_increment;
   end
 
   // --------------------------------------------------------------------------
   // Stage 6: limited penalties
   // --------------------------------------------------------------------------
 
+  // A winner is ahead of every later quarter and behind no earlier one, so a
+  // tie goes to the lower index.
+  logic [3:0]      winner;
+  logic [3:0][6:0] outer_distance;
+  logic [3:0]      outer_increment;
+
+  for (genvar p = 0; p < 4; p++) begin : g_winner
+    assign winner[p] = &ahead[p];
+  end
+
+  for (genvar q = 0; q < 4; q++) begin : g_outer
+    assign outer_distance[q] = ({7{winner[0]}} & loser_distance[0][q])
+                             | ({7{winner[1]}} & loser_distance[1][q])
+                             | ({7{winner[2]}} & loser_distance[2][q])
+                             | ({7{winner[3]}} & loser_distance[3][q]);
+
+    assign outer_increment[q] = (winner[0] & loser_increment[0][q])
+                              | (winner[1] & loser_increment[1][q])
+                              | (winner[2] & loser_increment[2][q])
+                              | (winner[3] & loser_increment[3][q]);
+  end
+
   logic [15:0][6:0] limited;
 
   for (genvar i = 0; i < 16; i++) begin : g_penalty
     logic [7:0] total;
 
-    assign total      = {1'b0, inner_distance_q[i]} + {1'b0, outer_distance_q[i / 4]} + 8'(outer_increment_q[i / 4]);
+    assign total      = {1'b0, inner_distance_q[i]} + {1'b0, outer_distance[i / 4]} + 8'(outer_increment[i / 4]);
     assign limited[i] = (total > 8'(PENALTY_LIMIT)) ? PENALTY_LIMIT : total[6:0];
   end
 

@@ -7,7 +7,7 @@ module llr_unit (
   input  logic            run_enable,
   input  logic            scan_enable,
   input  logic [3:0][8:0] beta,
-  input  logic [3:0][8:0] alpha,
+  input  logic [3:1][8:0] alpha_relative,
   output logic [9:0]      llr
 );
 
@@ -43,7 +43,21 @@ module llr_unit (
   end
 
   // --------------------------------------------------------------------------
-  // Stage 2: a-posteriori sums
+  // Stage 2: forward metrics from the buffer
+  // --------------------------------------------------------------------------
+
+  // The buffer's read multiplexer takes most of a cycle, so its data is
+  // registered before the sum.
+  logic [3:1][8:0] alpha_relative_q;
+  logic [3:1][8:0] beta_delayed_q;
+
+  always_ff @(posedge gated_clk) begin
+    alpha_relative_q <= alpha_relative;
+    beta_delayed_q   <= beta_relative_q;
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 3: a-posteriori sums
   // --------------------------------------------------------------------------
 
   // Both relative metrics lie within +-129, so the 9-bit differences read as
@@ -57,8 +71,8 @@ module llr_unit (
     logic signed [8:0] alpha_part;
     logic signed [8:0] beta_part;
 
-    assign alpha_part       = alpha[state] - alpha[0];
-    assign beta_part        = beta_relative_q[state];
+    assign alpha_part       = alpha_relative_q[state];
+    assign beta_part        = beta_delayed_q[state];
     assign posterior[state] = alpha_part + beta_part;
   end
 
@@ -69,7 +83,7 @@ module llr_unit (
   end
 
   // --------------------------------------------------------------------------
-  // Stage 3: max* over each bit value
+  // Stage 4: max* over each bit value
   // --------------------------------------------------------------------------
 
   logic [10:0] extended [4];
@@ -83,7 +97,8 @@ module llr_unit (
   // it is 1.
   logic [10:0] pair_first  [4];
   logic [10:0] pair_second [4];
-  logic [10:0] pair_max    [4];
+  logic [10:0] pair_larger [4];
+  logic [1:0]  pair_correction [4];
 
   assign pair_first[0]  = extended[0];
   assign pair_second[0] = extended[1];
@@ -95,29 +110,27 @@ module llr_unit (
   assign pair_second[3] = extended[2];
 
   for (genvar pair = 0; pair < 4; pair++) begin : g_pair
-    logic [10:0] larger;
-    logic [1:0]  correction;
-
     maxstar #(.WIDTH(11)) u_maxstar (
       .first      (pair_first[pair]),
       .second     (pair_second[pair]),
-      .larger     (larger),
-      .correction (correction)
+      .larger     (pair_larger[pair]),
+      .correction (pair_correction[pair])
     );
-
-    assign pair_max[pair] = larger + 11'(correction);
   end
 
-  logic [10:0] pair_max_q [4];
+  // The corrections are added in stage 5, together with the difference.
+  logic [10:0] pair_larger_q     [4];
+  logic [1:0]  pair_correction_q [4];
 
   always_ff @(posedge gated_clk) begin
     for (int pair = 0; pair < 4; pair++) begin
-      pair_max_q[pair] <= pair_max[pair];
+      pair_larger_q[pair]     <= pair_larger[pair];
+      pair_correction_q[pair] <= pair_correction[pair];
     end
   end
 
   // --------------------------------------------------------------------------
-  // Stage 4: difference, rounding and saturation
+  // Stage 5: difference, rounding and saturation
   // --------------------------------------------------------------------------
 
   // Halving with an increment for odd positive values rounds half away from
@@ -129,7 +142,8 @@ module llr_unit (
     logic [4:0]         unclipped;
     logic [4:0]         rounded;
 
-    assign difference = pair_max_q[2 * bit_index] - pair_max_q[2 * bit_index + 1];
+    assign difference = pair_larger_q[2 * bit_index] + 11'(pair_correction_q[2 * bit_index])
+                      - pair_larger_q[2 * bit_index + 1] - 11'(pair_correction_q[2 * bit_index + 1]);
     assign half       = difference[10:1];
     assign increment  = ~difference[10] & difference[0];
     assign unclipped  = half[4:0] + 5'(increment);

@@ -276,7 +276,7 @@ module selenge_tile #(
   // Forward metric buffer
   // --------------------------------------------------------------------------
 
-  logic [3:0][8:0] alpha;
+  logic [3:1][8:0] alpha_relative;
 
   alpha_buffer #(
     .WINDOW (WINDOW)
@@ -290,7 +290,7 @@ module selenge_tile #(
     .write_metric  (forward_metric),
     .read_lane     (alpha_read_lane),
     .read_address  (alpha_read_address),
-    .read_metric   (alpha)
+    .read_relative (alpha_relative)
   );
 
   // --------------------------------------------------------------------------
@@ -300,12 +300,12 @@ module selenge_tile #(
   logic [9:0] llr;
 
   llr_unit u_llr (
-    .clk         (clk),
-    .run_enable  (run_en_q[0]),
-    .scan_enable (scan_en),
-    .beta        (backward_metric_in),
-    .alpha       (alpha),
-    .llr         (llr)
+    .clk            (clk),
+    .run_enable     (run_en_q[0]),
+    .scan_enable    (scan_en),
+    .beta           (backward_metric_in),
+    .alpha_relative (alpha_relative),
+    .llr            (llr)
   );
 
   // --------------------------------------------------------------------------

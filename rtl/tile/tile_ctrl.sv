@@ -42,7 +42,7 @@ module tile_ctrl #(
   localparam int METRIC_STAGE  = BRANCH_STAGES;
   localparam int READ_STAGE    = BRANCH_STAGES + 1;
   localparam int WRITE_STAGE   = BRANCH_STAGES + 2;
-  localparam int OUTPUT_STAGE  = BRANCH_STAGES + 3;
+  localparam int OUTPUT_STAGE  = BRANCH_STAGES + 4;
 
   localparam int LAST_WINDOW = (SEGMENT + WINDOW - 1) / WINDOW - 1;
   localparam int LAST_LENGTH = SEGMENT - WINDOW * LAST_WINDOW;

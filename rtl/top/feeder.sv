@@ -9,13 +9,16 @@ module feeder #(
   input  logic        rst_n,
   input  logic        scan_en,
 
+  // sample port
   input  logic        smp_valid,
   input  logic [63:0] smp_data,
   output logic        smp_ready,
 
+  // enable pipeline
   input  logic        step_en,
   input  logic        step_en_next,
 
+  // tile streams
   output logic [7:0]  fd_valid,
   output logic [7:0]  fd_lane,
   output logic [7:0]  fd_start,
@@ -23,6 +26,7 @@ module feeder #(
   output logic [63:0] fd_fwd,
   output logic [63:0] fd_rev,
 
+  // operand generator
   output logic        cut_valid,
   output logic [8:0]  cut_segment,
   output logic        stream_start,
@@ -31,14 +35,15 @@ module feeder #(
   output logic        issue,
   input  logic        operand_ready,
 
+  // reorder buffer
   output logic [2:0]  issue_tile,
   output logic        issue_lane,
   output logic        end_valid,
   output logic [7:0]  end_segment,
   output logic [8:0]  end_count,
 
+  // stall controller and register ring
   output logic        feeder_hold,
-
   input  logic        flush_request,
   output logic        flush_busy
 );
@@ -62,34 +67,35 @@ module feeder #(
   localparam int         LANES         = 16;
   localparam int         STREAMS       = 32;
 
-  // Segment slots start at irregular word addresses. Lanes that run at a
-  // fixed distance then read from scattered banks, where evenly spaced slots
-  // would put many lanes on one bank in the same cycle.
+  // Segment slots start at irregular word addresses, 22 slots in 768 words.
+  // Lanes that run at a fixed distance then read from scattered banks, where
+  // evenly spaced slots (32 words, 2 mod 6) would put many lanes on one bank
+  // in the same cycle. Each entry gives the row and bank of a slot's word 0.
   function automatic logic [6:0] slot_row(input logic [4:0] slot);
     logic [6:0] result;
     case (slot)
-      5'd0  : result = 7'd0  ;   // word 0
-      5'd1  : result = 7'd6  ;   // word 36
-      5'd2  : result = 7'd11 ;   // word 69
-      5'd3  : result = 7'd17 ;   // word 106
-      5'd4  : result = 7'd23 ;   // word 140
-      5'd5  : result = 7'd29 ;   // word 175
-      5'd6  : result = 7'd35 ;   // word 212
-      5'd7  : result = 7'd41 ;   // word 248
-      5'd8  : result = 7'd47 ;   // word 285
-      5'd9  : result = 7'd53 ;   // word 321
-      5'd10 : result = 7'd59 ;   // word 355
-      5'd11 : result = 7'd65 ;   // word 390
-      5'd12 : result = 7'd70 ;   // word 423
-      5'd13 : result = 7'd76 ;   // word 458
-      5'd14 : result = 7'd81 ;   // word 491
-      5'd15 : result = 7'd87 ;   // word 527
-      5'd16 : result = 7'd93 ;   // word 562
-      5'd17 : result = 7'd99 ;   // word 595
-      5'd18 : result = 7'd104;   // word 629
-      5'd19 : result = 7'd110;   // word 665
-      5'd20 : result = 7'd116;   // word 700
-      5'd21 : result = 7'd122;   // word 733
+      5'd0  : result = 7'd0;   // word 0
+      5'd1  : result = 7'd6;   // word 36
+      5'd2  : result = 7'd11;  // word 69
+      5'd3  : result = 7'd17;  // word 106
+      5'd4  : result = 7'd23;  // word 140
+      5'd5  : result = 7'd29;  // word 175
+      5'd6  : result = 7'd35;  // word 212
+      5'd7  : result = 7'd41;  // word 248
+      5'd8  : result = 7'd47;  // word 285
+      5'd9  : result = 7'd53;  // word 321
+      5'd10 : result = 7'd59;  // word 355
+      5'd11 : result = 7'd65;  // word 390
+      5'd12 : result = 7'd70;  // word 423
+      5'd13 : result = 7'd76;  // word 458
+      5'd14 : result = 7'd81;  // word 491
+      5'd15 : result = 7'd87;  // word 527
+      5'd16 : result = 7'd93;  // word 562
+      5'd17 : result = 7'd99;  // word 595
+      5'd18 : result = 7'd104; // word 629
+      5'd19 : result = 7'd110; // word 665
+      5'd20 : result = 7'd116; // word 700
+      5'd21 : result = 7'd122; // word 733
       default: result = 7'd0;
     endcase
     return result;
@@ -433,9 +439,9 @@ module feeder #(
 
   logic [LANES-1:0] lane_running;
   logic [LANES-1:0] forward_ready;
-  logic [7:0]       s1_start;
+  logic [7:0]       stage_start;
 
-  assign start_pending = |s1_start;
+  assign start_pending = |stage_start;
   assign target_lane   = next_segment[3:0];
   assign written_lead  = write_segment - next_segment;
   assign skip_now      = skip_valid && (next_segment == skip_segment)
@@ -578,9 +584,9 @@ module feeder #(
     end
   end
 
-  // Consecutive run starts keep at least a sixteenth of a run apart. Starts
-  // 32 cycles apart, the natural spacing at full input rate, would put every
-  // lane on the same bank in the same cycle, and the back-to-back pattern
+  // Consecutive run starts keep a sixteenth of a run apart, less one cycle.
+  // Starts 32 cycles apart, the natural spacing at full input rate, would put
+  // every lane on one bank in the same cycle, and the back-to-back pattern
   // would keep that spacing for ever.
   always_ff @(posedge stream_clock) begin
     if (!rst_n) begin
@@ -811,11 +817,11 @@ module feeder #(
   // Stream stage
   // --------------------------------------------------------------------------
 
-  logic [7:0]  s1_valid;
-  logic [7:0]  s1_lane;
-  logic [7:0]  s1_first;
-  logic [63:0] s1_forward;
-  logic [63:0] s1_reverse;
+  logic [7:0]  stage_valid;
+  logic [7:0]  stage_lane;
+  logic [7:0]  stage_first;
+  logic [63:0] stage_forward;
+  logic [63:0] stage_reverse;
 
   for (genvar t = 0; t < 8; t++) begin : g_tile
     logic       stepping_running;
@@ -836,21 +842,21 @@ module feeder #(
 
     always_ff @(posedge stream_clock) begin
       if (!rst_n) begin
-        s1_valid[t] <= 1'b0;
-        s1_lane[t]  <= 1'b0;
-        s1_start[t] <= 1'b0;
-        s1_first[t] <= 1'b0;
+        stage_valid[t] <= 1'b0;
+        stage_lane[t]  <= 1'b0;
+        stage_start[t] <= 1'b0;
+        stage_first[t] <= 1'b0;
       end else begin
-        s1_valid[t] <= stepping_running || stepping_start;
-        s1_lane[t]  <= phase;
-        s1_start[t] <= stepping_start;
-        s1_first[t] <= stepping_start && commit_first;
+        stage_valid[t] <= stepping_running || stepping_start;
+        stage_lane[t]  <= phase;
+        stage_start[t] <= stepping_start;
+        stage_first[t] <= stepping_start && commit_first;
       end
     end
 
     always_ff @(posedge stream_clock) begin
-      s1_forward[8*t +: 8] <= (stepping_forward && !stepping_mask) ? forward_sample : 8'd0;
-      s1_reverse[8*t +: 8] <= stepping_reverse ? reverse_sample : 8'd0;
+      stage_forward[8*t +: 8] <= (stepping_forward && !stepping_mask) ? forward_sample : 8'd0;
+      stage_reverse[8*t +: 8] <= stepping_reverse ? reverse_sample : 8'd0;
     end
   end
 
@@ -865,16 +871,16 @@ module feeder #(
       fd_start <= 8'd0;
       fd_first <= 8'd0;
     end else begin
-      fd_valid <= s1_valid;
-      fd_lane  <= s1_lane;
-      fd_start <= s1_start;
-      fd_first <= s1_first;
+      fd_valid <= stage_valid;
+      fd_lane  <= stage_lane;
+      fd_start <= stage_start;
+      fd_first <= stage_first;
     end
   end
 
   always_ff @(posedge stream_clock) begin
-    fd_fwd <= s1_forward;
-    fd_rev <= s1_reverse;
+    fd_fwd <= stage_forward;
+    fd_rev <= stage_reverse;
   end
 
   // --------------------------------------------------------------------------
@@ -899,9 +905,9 @@ module feeder #(
   // lane may step at c + 1, c + 3 and c + 5. Each stream must therefore cover
   // the samples of its lane's next three steps, or the lane holds.
   function automatic logic [1:0] forward_need(input logic [8:0] step);
-    if (step + 9'd2 <= FORWARD_END) begin
+    if (step <= FORWARD_END - 9'd2) begin
       return 2'd3;
-    end else if (step + 9'd1 == FORWARD_END) begin
+    end else if (step == FORWARD_END - 9'd1) begin
       return 2'd2;
     end else if (step == FORWARD_END) begin
       return 2'd1;
@@ -911,14 +917,15 @@ module feeder #(
   endfunction
 
   function automatic logic [1:0] reverse_need(input logic [8:0] step);
-    logic [1:0] need;
-    need = 2'd0;
-    for (int k = 0; k < 3; k++) begin
-      if ((step + 9'(k) >= REVERSE_FIRST) && (step + 9'(k) <= REVERSE_END)) begin
-        need = need + 2'd1;
-      end
+    if ((step >= REVERSE_FIRST) && (step <= REVERSE_END - 9'd2)) begin
+      return 2'd3;
+    end else if ((step == REVERSE_FIRST - 9'd1) || (step == REVERSE_END - 9'd1)) begin
+      return 2'd2;
+    end else if ((step == REVERSE_FIRST - 9'd2) || (step == REVERSE_END)) begin
+      return 2'd1;
+    end else begin
+      return 2'd0;
     end
-    return need;
   endfunction
 
   logic [LANES-1:0] lane_hold;

@@ -58,30 +58,56 @@ module feeder_stream #(
   localparam logic [5:0]  FIRST_WORD   = 6'(4 - WINDOW_WORDS);
   localparam logic [2:0]  FIRST_BYTE   = 3'((8 - WINDOW % 8) % 8);
   localparam logic [5:0]  LAST_WORD    = 6'd35;
-  localparam logic [4:0]  FINAL_SLOT   = 5'(LAST_WINDOW + 1);
+  localparam logic [4:0]  FINAL_WINDOW   = 5'(LAST_WINDOW + 1);
   localparam logic [8:0]  SPAN         = 9'(WINDOW - 1);
   localparam int          COUNT_BITS   = bit_width(DEPTH);
   localparam int          INDEX_BITS   = bit_width(DEPTH - 1);
+
+  function automatic logic [2:0] modulo_six(input logic [5:0] value);
+    logic [2:0] result;
+    result = 3'd0;
+    for (int i = 0; i < 64; i++) begin
+      if (value == 6'(i)) begin
+        result = 3'(i % 6);
+      end
+    end
+    return result;
+  endfunction
+
+  // Bank offsets of the slot before, the own slot and the slot after
+  function automatic logic [2:0] bank_of(input logic [8:0] offset, input logic [5:0] position);
+    logic [5:0] sum;
+    if (position < 6'd4) begin
+      sum = {3'd0, offset[2:0]} + position;
+    end else if (position >= 6'd36) begin
+      sum = {3'd0, offset[8:6]} + position;
+    end else begin
+      sum = {3'd0, offset[5:3]} + position;
+    end
+    return modulo_six(sum);
+  endfunction
 
   // --------------------------------------------------------------------------
   // Sequencer state
   // --------------------------------------------------------------------------
 
-  logic       active;
-  logic       pending;
-  logic [4:0] slot;
-  logic [8:0] bank_offset;
-  logic [5:0] word;
-  logic [4:0] window;
-  logic [8:0] window_bottom;
-  logic [5:0] ready_words;
+  logic                  active;
+  logic                  pending;
+  logic [4:0]            slot;
+  logic [8:0]            bank_offset;
+  logic [5:0]            word;
+  logic [4:0]            window;
+  logic [8:0]            window_bottom;
+  logic [5:0]            ready_words;
+  logic                  word_ready;
+  logic [2:0]            word_bank;
   logic [COUNT_BITS-1:0] count;
-  logic       land;
-  logic       switch_run;
-  logic       buffer_valid;
-  logic [2:0] pointer;
-  logic [2:0] pointer_last;
-  logic       push;
+  logic                  land;
+  logic                  switch_run;
+  logic                  buffer_valid;
+  logic [2:0]            pointer;
+  logic [2:0]            pointer_last;
+  logic                  push;
 
   assign land       = |land_select;
   assign switch_run = commit_here && !active;
@@ -108,7 +134,7 @@ module feeder_stream #(
     if (REVERSED) begin
       chunk_first = (word == top_word) ? top_byte : 3'd7;
       chunk_last  = (word == bottom_word) ? bottom_byte : 3'd0;
-      run_done    = (word == bottom_word) && (window == FINAL_SLOT);
+      run_done    = (word == bottom_word) && (window == FINAL_WINDOW);
     end else begin
       chunk_first = (word == FIRST_WORD) ? FIRST_BYTE : 3'd0;
       chunk_last  = 3'd7;
@@ -116,17 +142,7 @@ module feeder_stream #(
     end
   end
 
-  function automatic logic [2:0] modulo_six(input logic [5:0] value);
-    logic [2:0] result;
-    result = 3'd0;
-    for (int i = 0; i < 64; i++) begin
-      if (value == 6'(i)) begin
-        result = 3'(i % 6);
-      end
-    end
-    return result;
-  endfunction
-
+  // Run state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active  <= 1'b0;
@@ -145,27 +161,49 @@ module feeder_stream #(
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Next word position
+  // --------------------------------------------------------------------------
+
+  logic [5:0] next_word;
+  logic [8:0] next_offset;
+  logic [5:0] next_ready_words;
+
+  always_comb begin
+    next_word = word;
+    if (switch_run) begin
+      next_word = REVERSED ? 6'(((2 * WINDOW) - 1) >> 3) + 6'd4 : FIRST_WORD;
+    end else if (land) begin
+      if (!REVERSED) begin
+        next_word = word + 6'd1;
+      end else if (word != bottom_word) begin
+        next_word = word - 6'd1;
+      end else if (window == 5'(LAST_WINDOW)) begin
+        next_word = 6'((256 + WINDOW - 1) >> 3) + 6'd4;
+      end else begin
+        next_word = 6'((window_bottom + 9'(2 * WINDOW - 1)) >> 3) + 6'd4;
+      end
+    end
+  end
+
+  assign next_offset = switch_run ? commit_offset : bank_offset;
+
   always_ff @(posedge clk) begin
+    if (switch_run || land) begin
+      word      <= next_word;
+      word_bank <= bank_of(next_offset, next_word);
+    end
     if (switch_run) begin
       slot          <= commit_slot;
       bank_offset   <= commit_offset;
-      word          <= REVERSED ? 6'(((2 * WINDOW) - 1) >> 3) + 6'd4 : FIRST_WORD;
       window        <= 5'd1;
       window_bottom <= 9'(WINDOW);
-    end else if (land) begin
-      if (!REVERSED) begin
-        word <= word + 6'd1;
-      end else if (word != bottom_word) begin
-        word <= word - 6'd1;
+    end else if (land && REVERSED && (word == bottom_word)) begin
+      window <= window + 5'd1;
+      if (window == 5'(LAST_WINDOW)) begin
+        window_bottom <= 9'd256;
       end else begin
-        window <= window + 5'd1;
-        if (window == 5'(LAST_WINDOW)) begin
-          window_bottom <= 9'd256;
-          word          <= 6'((256 + WINDOW - 1) >> 3) + 6'd4;
-        end else begin
-          window_bottom <= window_bottom + 9'(WINDOW);
-          word          <= 6'((window_bottom + 9'(2 * WINDOW - 1)) >> 3) + 6'd4;
-        end
+        window_bottom <= window_bottom + 9'(WINDOW);
       end
     end
   end
@@ -174,12 +212,21 @@ module feeder_stream #(
   // Written words
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (switch_run) begin
-      ready_words <= ((commit_ready != 6'd63) && word_written) ? commit_ready + 6'd1 : commit_ready;
+      next_ready_words = ((commit_ready != 6'd63) && word_written) ? commit_ready + 6'd1 : commit_ready;
     end else if (word_written && (ready_words != 6'd63)) begin
-      ready_words <= ready_words + 6'd1;
+      next_ready_words = ready_words + 6'd1;
+    end else begin
+      next_ready_words = ready_words;
     end
+  end
+
+  // The bank of the next word and whether it is written are kept in
+  // registers, so the arbiter sees short paths from every stream.
+  always_ff @(posedge clk) begin
+    ready_words <= next_ready_words;
+    word_ready  <= (next_ready_words > next_word);
   end
 
   // --------------------------------------------------------------------------
@@ -188,24 +235,12 @@ module feeder_stream #(
 
   // The buffer is free from the edge that moves its last byte, and a read
   // lands three edges after its grant, so the request may go out in that cycle.
-  logic [5:0]             bank_sum;
-  logic                   buffer_free;
-  logic                   buffer_draining;
+  logic buffer_free;
+  logic buffer_draining;
 
   assign buffer_draining = push && (pointer == pointer_last);
   assign buffer_free     = !buffer_valid || buffer_draining;
-  // Bank offsets of the slot before, the own slot and the slot after
-  always_comb begin
-    if (word < 6'd4) begin
-      bank_sum = {3'd0, bank_offset[2:0]} + word;
-    end else if (word >= 6'd36) begin
-      bank_sum = {3'd0, bank_offset[8:6]} + word;
-    end else begin
-      bank_sum = {3'd0, bank_offset[5:3]} + word;
-    end
-  end
-
-  assign request         = active && !pending && buffer_free && (ready_words > word);
+  assign request         = active && !pending && buffer_free && word_ready;
 
   // Class 0 goes first: a queue that will run dry soonest
   always_comb begin
@@ -217,9 +252,10 @@ module feeder_stream #(
       request_class = 2'd2;
     end
   end
-  assign request_bank   = modulo_six(bank_sum);
-  assign request_slot   = slot;
-  assign request_word   = word;
+
+  assign request_bank = word_bank;
+  assign request_slot = slot;
+  assign request_word = word;
 
   // --------------------------------------------------------------------------
   // Word buffer
@@ -316,7 +352,8 @@ module feeder_stream #(
   logic [2:0] remaining;
   logic [2:0] buffer_credit;
 
-  assign remaining     = REVERSED ? pointer - pointer_last : pointer_last - pointer;
+  assign remaining = REVERSED ? pointer - pointer_last : pointer_last - pointer;
+
   always_comb begin
     if (buffer_valid) begin
       buffer_credit = (remaining >= 3'd3) ? 3'd4 : remaining + 3'd1;
@@ -326,7 +363,8 @@ module feeder_stream #(
       buffer_credit = 3'd0;
     end
   end
-  assign head          = entry[read_index];
-  assign supply        = 4'(count) + {1'b0, buffer_credit};
+
+  assign head   = entry[read_index];
+  assign supply = 4'(count) + {1'b0, buffer_credit};
 
 endmodule

@@ -29,7 +29,9 @@ module llr_reorder #(
   input  logic        llr_ready
 );
 
-  localparam int OUTPUT_DEPTH = 5;
+  // Read credits cover the read register, the SRAM outputs, the two-beat skid
+  // buffer and the port register.
+  localparam int OUTPUT_DEPTH = 4;
 
   // ---------------------------------------------------------------------------
   // Tile capture and gathering
@@ -85,7 +87,6 @@ module llr_reorder #(
   llr_reorder_write u_write (
     .clk             (clk),
     .rst_n           (rst_n),
-    .scan_en         (scan_en),
     .request         (request),
     .request_urgent  (request_urgent),
     .request_parity  (request_parity),
@@ -143,14 +144,15 @@ module llr_reorder #(
   // ---------------------------------------------------------------------------
 
   logic [5:0]  read_enable;
-  logic [6:0]  read_address [6];
-  logic [63:0] read_data    [6];
+  logic [6:0]  read_address_even;
+  logic [6:0]  read_address_odd;
+  logic [63:0] read_data [6];
 
   for (genvar bank = 0; bank < 6; bank++) begin : gen_bank
     tp_ram u_ram (
       .clk           (clk),
       .read_enable   (read_enable[bank]),
-      .read_address  (read_address[bank]),
+      .read_address  ((bank % 2 == 1) ? read_address_odd : read_address_even),
       .read_data     (read_data[bank]),
       .write_enable  (write_enable[bank]),
       .write_address (write_address[bank]),
@@ -171,30 +173,29 @@ module llr_reorder #(
   llr_reorder_read #(
     .OUTPUT_DEPTH (OUTPUT_DEPTH)
   ) u_read (
-    .clk              (clk),
-    .rst_n            (rst_n),
-    .scan_en          (scan_en),
-    .complete         (complete),
-    .slot_done        (slot_done),
-    .slot_done_index  (slot_done_index),
-    .end_valid        (end_valid),
-    .end_segment      (end_segment),
-    .end_count        (end_count),
-    .read_enable      (read_enable),
-    .read_address     (read_address),
-    .beat_valid       (beat_valid),
-    .beat_first_bank  (beat_first_bank),
-    .beat_shift       (beat_shift),
-    .beat_pop         (beat_pop)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .scan_en           (scan_en),
+    .complete          (complete),
+    .slot_done         (slot_done),
+    .slot_done_index   (slot_done_index),
+    .end_valid         (end_valid),
+    .end_segment       (end_segment),
+    .end_count         (end_count),
+    .read_enable       (read_enable),
+    .read_address_even (read_address_even),
+    .read_address_odd  (read_address_odd),
+    .beat_valid        (beat_valid),
+    .beat_first_bank   (beat_first_bank),
+    .beat_shift        (beat_shift),
+    .beat_pop          (beat_pop)
   );
 
   // ---------------------------------------------------------------------------
   // Beat select and LLR port
   // ---------------------------------------------------------------------------
 
-  llr_reorder_output #(
-    .OUTPUT_DEPTH (OUTPUT_DEPTH)
-  ) u_output (
+  llr_reorder_output u_output (
     .clk              (clk),
     .rst_n            (rst_n),
     .scan_en          (scan_en),

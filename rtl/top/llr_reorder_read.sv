@@ -3,7 +3,7 @@
 // ============================================================================
 
 module llr_reorder_read #(
-  parameter int OUTPUT_DEPTH = 6
+  parameter int OUTPUT_DEPTH = 4
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -18,7 +18,8 @@ module llr_reorder_read #(
   input  logic [8:0]  end_count,
 
   output logic [5:0]  read_enable,
-  output logic [6:0]  read_address [6],
+  output logic [6:0]  read_address_even,
+  output logic [6:0]  read_address_odd,
 
   output logic        beat_valid,
   output logic [2:0]  beat_first_bank,
@@ -218,19 +219,21 @@ module llr_reorder_read #(
     .gated_clk   (issue_clock)
   );
 
+  // Only the read pair's banks are enabled, so the three even banks share one
+  // address register and the three odd banks the other.
   always_ff @(posedge issue_clock) begin
-    for (int bank = 0; bank < 6; bank++) begin
-      read_address[bank] <= (first_bank == 3'(bank)) ? first_address : second_address;
-    end
-    beat_first_bank <= first_bank;
-    beat_shift      <= phase;
+    read_address_even <= first_bank[0] ? second_address : first_address;
+    read_address_odd  <= first_bank[0] ? first_address : second_address;
+    beat_first_bank   <= first_bank;
+    beat_shift        <= phase;
   end
 
   // ---------------------------------------------------------------------------
   // Output credits
   // ---------------------------------------------------------------------------
 
-  // Beats in the read pipeline and in the output buffer never exceed its depth.
+  // Beats issued and not yet taken at the port: the read register, the SRAM
+  // outputs, the skid buffer and the port register.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reserved <= 3'd0;

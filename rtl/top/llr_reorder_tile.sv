@@ -33,7 +33,7 @@ module llr_reorder_tile #(
   // Constants
   // ---------------------------------------------------------------------------
 
-  localparam int QUEUE_DEPTH  = 12;
+  localparam int QUEUE_DEPTH  = 10;
   localparam int POINTER_BITS = 4;
   localparam int COUNT_BITS   = 4;
 
@@ -83,32 +83,14 @@ module llr_reorder_tile #(
   end
 
   // ---------------------------------------------------------------------------
-  // Word and offset in the bank pair
-  // ---------------------------------------------------------------------------
-
-  logic [5:0] pos_word;
-  logic [2:0] pos_offset;
-  logic [3:0] offset_sum;
-  logic       offset_carry;
-  logic [7:0] capture_word;
-  logic [2:0] capture_offset;
-  logic       capture_close;
-
-  always_comb begin
-    pos_word       = 6'(capture_pos / 8'd6);
-    pos_offset     = 3'(capture_pos % 8'd6);
-    offset_sum     = {1'b0, pos_offset} + (capture_lane ? 4'(BASE_OFFSET_1) : 4'(BASE_OFFSET_0));
-    offset_carry   = (offset_sum >= 4'd6);
-    capture_offset = offset_carry ? 3'(offset_sum - 4'd6) : offset_sum[2:0];
-    capture_word   = (capture_lane ? 8'(BASE_WORD_1) : 8'(BASE_WORD_0))
-                   + {2'd0, pos_word}
-                   + {7'd0, offset_carry};
-    capture_close  = (capture_offset == 3'd0) || ((capture_pos % 8'(WINDOW)) == 8'd0);
-  end
-
-  // ---------------------------------------------------------------------------
   // Pair queue
   // ---------------------------------------------------------------------------
+
+  typedef struct packed {
+    logic [9:0] llr;
+    logic       lane;
+    logic [7:0] pos;
+  } pair_t;
 
   typedef struct packed {
     logic [9:0] llr;
@@ -116,17 +98,18 @@ module llr_reorder_tile #(
     logic [7:0] word;
     logic [2:0] offset;
     logic       close;
-  } pair_t;
+  } head_t;
 
   // The queue is a head register and a store of QUEUE_DEPTH - 1 entries. The
-  // head register keeps the store's read multiplexer out of the merge path.
-  // Every captured pair is written to the store, so that the entry clock gates
-  // do not wait for the merge decision; a pair that goes straight to an empty
-  // head is read out of the store at the same edge.
+  // head register keeps the store's read multiplexer and the word arithmetic
+  // out of the merge path. Every captured pair is written to the store, so
+  // that the entry clock gates do not wait for the merge decision; a pair that
+  // goes straight to an empty head is read out of the store at the same edge.
   localparam int STORE_DEPTH = QUEUE_DEPTH - 1;
 
   pair_t                   capture_entry;
   pair_t                   store_entry [STORE_DEPTH];
+  pair_t                   next_entry;
   logic [POINTER_BITS-1:0] store_write_pointer;
   logic [POINTER_BITS-1:0] store_read_pointer;
   logic [COUNT_BITS-1:0]   store_count;
@@ -135,11 +118,11 @@ module llr_reorder_tile #(
   logic                    store_read;
   logic                    head_load;
   logic                    queue_pop;
-  pair_t                   head;
+  head_t                   head;
   logic                    head_valid;
   logic [COUNT_BITS-1:0]   queue_count;
 
-  assign capture_entry = {capture_llr, capture_lane, capture_word, capture_offset, capture_close};
+  assign capture_entry = {capture_llr, capture_lane, capture_pos};
 
   // Head and store control
   always_comb begin
@@ -196,9 +179,34 @@ module llr_reorder_tile #(
     end
   end
 
+  // ---------------------------------------------------------------------------
+  // Word and offset in the bank pair
+  // ---------------------------------------------------------------------------
+
+  logic [5:0] pos_word;
+  logic [2:0] pos_offset;
+  logic [3:0] offset_sum;
+  logic       offset_carry;
+  head_t      next_head;
+
+  always_comb begin
+    next_entry       = store_empty ? capture_entry : store_entry[store_read_pointer];
+    pos_word         = 6'(next_entry.pos / 8'd6);
+    pos_offset       = 3'(next_entry.pos % 8'd6);
+    offset_sum       = {1'b0, pos_offset} + (next_entry.lane ? 4'(BASE_OFFSET_1) : 4'(BASE_OFFSET_0));
+    offset_carry     = (offset_sum >= 4'd6);
+    next_head.llr    = next_entry.llr;
+    next_head.lane   = next_entry.lane;
+    next_head.offset = offset_carry ? 3'(offset_sum - 4'd6) : offset_sum[2:0];
+    next_head.word   = (next_entry.lane ? 8'(BASE_WORD_1) : 8'(BASE_WORD_0))
+                     + {2'd0, pos_word}
+                     + {7'd0, offset_carry};
+    next_head.close  = (next_head.offset == 3'd0) || ((next_entry.pos % 8'(WINDOW)) == 8'd0);
+  end
+
   always_ff @(posedge clk) begin
     if (head_load) begin
-      head <= store_empty ? capture_entry : store_entry[store_read_pointer];
+      head <= next_head;
     end
   end
 
@@ -292,29 +300,42 @@ module llr_reorder_tile #(
   end
 
   // Control
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 2; lane++) begin
+  for (genvar lane = 0; lane < 2; lane++) begin : gen_control
+
+    logic       valid;
+    logic       closed;
+    logic       last;
+    logic [5:0] mask;
+    logic [7:0] count;
+
+    always_ff @(posedge clk) begin
       if (!rst_n) begin
-        gather_valid[lane]  <= 1'b0;
-        gather_closed[lane] <= 1'b0;
-        gather_last[lane]   <= 1'b0;
-        gather_mask[lane]   <= 6'd0;
-        pair_count[lane]    <= 8'd0;
+        valid  <= 1'b0;
+        closed <= 1'b0;
+        last   <= 1'b0;
+        mask   <= 6'd0;
+        count  <= 8'd0;
       end else if (lane_merge[lane]) begin
-        gather_valid[lane]  <= 1'b1;
-        gather_closed[lane] <= head_close;
-        gather_last[lane]   <= head_last;
-        gather_mask[lane]   <= (head_fresh ? 6'd0 : gather_mask[lane]) | (6'd1 << head.offset);
-        pair_count[lane]    <= pair_count[lane] + 8'd1;
+        valid  <= 1'b1;
+        closed <= head_close;
+        last   <= head_last;
+        mask   <= (head_fresh ? 6'd0 : mask) | (6'd1 << head.offset);
+        count  <= count + 8'd1;
       end else if (lane_granted[lane]) begin
-        gather_valid[lane]  <= 1'b0;
-        gather_closed[lane] <= 1'b0;
-        gather_last[lane]   <= 1'b0;
-        gather_mask[lane]   <= 6'd0;
+        valid  <= 1'b0;
+        closed <= 1'b0;
+        last   <= 1'b0;
       end else if (lane_block[lane]) begin
-        gather_closed[lane] <= 1'b1;
+        closed <= 1'b1;
       end
     end
+
+    assign gather_valid[lane]  = valid;
+    assign gather_closed[lane] = closed;
+    assign gather_last[lane]   = last;
+    assign gather_mask[lane]   = mask;
+    assign pair_count[lane]    = count;
+
   end
 
   // Word and pair data

@@ -1,11 +1,10 @@
 // ============================================================================
-// llr_reorder_write.sv : bank arbitration and SRAM write registers
+// llr_reorder_write.sv : bank arbitration and SRAM write select
 // ============================================================================
 
 module llr_reorder_write (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
 
   input  logic [7:0]  request,
   input  logic [7:0]  request_urgent,
@@ -94,64 +93,30 @@ module llr_reorder_write (
   end
 
   // ---------------------------------------------------------------------------
-  // Write registers
+  // Write select
   // ---------------------------------------------------------------------------
 
-  logic [6:0]  selected_address [6];
-  logic [59:0] selected_data    [6];
-  logic [5:0]  selected_mask    [6];
-  logic [5:0]  pair_mask        [6];
-  logic [59:0] pair_data        [6];
+  // The granted gathering register drives its bank directly. It is cleared at
+  // the edge that writes it, so no write register is needed between them.
+  logic [59:0] pair_data [6];
+  logic [5:0]  pair_mask [6];
 
   always_comb begin
     for (int bank = 0; bank < 6; bank++) begin
-      selected_address[bank] = '0;
-      selected_data[bank]    = '0;
-      selected_mask[bank]    = '0;
+      write_address[bank] = '0;
+      pair_data[bank]     = '0;
+      pair_mask[bank]     = '0;
       for (int index = 0; index < MEMBERS; index++) begin
         if ((member_tile(bank, index) < 8) && winner[bank][index]) begin
-          selected_address[bank] = selected_address[bank] | request_address[member_tile(bank, index) % 8];
-          selected_data[bank]    = selected_data[bank]    | request_data[member_tile(bank, index) % 8];
-          selected_mask[bank]    = selected_mask[bank]    | request_mask[member_tile(bank, index) % 8];
+          write_address[bank] = write_address[bank] | request_address[member_tile(bank, index) % 8];
+          pair_data[bank]     = pair_data[bank]     | request_data[member_tile(bank, index) % 8];
+          pair_mask[bank]     = pair_mask[bank]     | request_mask[member_tile(bank, index) % 8];
         end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_enable <= 6'd0;
-    end else begin
-      write_enable <= bank_found;
-    end
-  end
-
-  for (genvar bank = 0; bank < 6; bank++) begin : gen_bank
-
-    logic bank_clock;
-
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (bank_found[bank]),
-      .test_enable (scan_en),
-      .gated_clk   (bank_clock)
-    );
-
-    logic [6:0]  address;
-    logic [59:0] data;
-    logic [5:0]  mask;
-
-    always_ff @(posedge bank_clock) begin
-      address <= selected_address[bank];
-      data    <= selected_data[bank];
-      mask    <= selected_mask[bank];
-    end
-
-    assign write_address[bank] = address;
-    assign pair_data[bank]     = data;
-    assign pair_mask[bank]     = mask;
-
-  end
+  assign write_enable = bank_found;
 
   // Each pair's mask bit covers its ten data bits. Bits 63:60 stay unwritten.
   always_comb begin
@@ -168,8 +133,8 @@ module llr_reorder_write (
   // Completion of a run
   // ---------------------------------------------------------------------------
 
-  // The flag is set with the write register, one edge before the SRAM write;
-  // the first read of the slot comes two edges later at the earliest.
+  // The flag is set at the edge of the SRAM write; the first read of the slot
+  // comes two edges later at the earliest.
   always_comb begin
     complete_set = 16'd0;
     for (int tile = 0; tile < 8; tile++) begin

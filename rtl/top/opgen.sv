@@ -190,9 +190,10 @@ module opgen (
   // Derivation sequence
   // --------------------------------------------------------------------------
 
-  // Steps 1 and 2 form P0 and P1, steps 4 to 11 find the smallest constant,
-  // and steps 12 to 19 recompute each constant relative to it. Each step
-  // passes an operand register and the product register before its result.
+  // Steps 1 and 2 form P0 and P1, steps 5 to 12 find the smallest constant,
+  // and steps 13 to 20 recompute each constant relative to it. Each step
+  // passes an operand register and the product register before its result,
+  // and steps 3 and 4 wait for P1.
   localparam logic [4:0] STEP_P0     = 5'd1;
   localparam logic [4:0] STEP_P1     = 5'd2;
   localparam logic [4:0] STEP_SEARCH = 5'd5;
@@ -233,9 +234,11 @@ module opgen (
   end
 
   // --------------------------------------------------------------------------
-  // Working registers
+  // Update fields
   // --------------------------------------------------------------------------
 
+  // The head entry stays in place until it is applied, which needs the
+  // finished set, so the derivation reads it directly.
   logic signed [7:0]  h0;
   logic signed [7:0]  h1;
   logic        [7:0]  scale;
@@ -243,14 +246,10 @@ module opgen (
   logic signed [15:0] p0;
   logic signed [15:0] p1;
 
-  always_ff @(posedge clk) begin
-    if (derive_start) begin
-      h0      <= head_data[7:0];
-      h1      <= head_data[15:8];
-      scale   <= head_data[23:16];
-      shaping <= head_data[31:24];
-    end
-  end
+  assign h0      = head_data[7:0];
+  assign h1      = head_data[15:8];
+  assign scale   = head_data[23:16];
+  assign shaping = head_data[31:24];
 
   // --------------------------------------------------------------------------
   // Multiplier operands
