@@ -9,6 +9,7 @@ from model.arithmetic import (
     BRANCH_RANGE,
     COMPARE_BOUND,
     SEGMENT_LENGTH,
+    WINDOW_DEFAULT,
     WINDOW_MAXIMUM,
     WINDOW_MINIMUM,
     BoundError,
@@ -166,7 +167,7 @@ def check_modulo_and_symmetry():
     checked = 0
     for operands in sets:
         for first in (False, True):
-            samples = [generator.randint(-127, 127) for _ in range(296)]
+            samples = [generator.randint(-127, 127) for _ in range(SEGMENT_LENGTH + 2 * WINDOW_DEFAULT)]
             run = run_lane(samples, operands, first, modulo_check=True)
             mirror = run_lane([-value for value in samples], operands, first, modulo_check=True)
             for (position, llr_first, llr_second), (other, mirror_first, mirror_second) in zip(
@@ -213,7 +214,7 @@ def zero_stream(scenario, samples):
 
 def check_port_rules():
     word = 0x06540E1C
-    cutoff_three = (3 * SEGMENT_LENGTH - 20) // 8
+    cutoff_three = (3 * SEGMENT_LENGTH - WINDOW_DEFAULT) // 8
 
     # on time at the cut-off beat, late one beat after it
     for offset, target, late in ((0, 3, False), (1, 4, True)):
@@ -256,7 +257,9 @@ def check_port_rules():
     result = evaluate(scenario)
     assert [stream.base for stream in result.streams] == [0, 0]
     assert result.streams[1].segment_sets[0][1] is None
-    assert len(result.streams[0].llr_beats) == 59
+    # segment 1 is cut after the warm-up of its window 256 // W - 2
+    computable_windows = SEGMENT_LENGTH // WINDOW_DEFAULT - 1
+    assert len(result.streams[0].llr_beats) == 32 + WINDOW_DEFAULT * computable_windows // 8
 
     # a full-queue verdict that depends on run timing is refused
     scenario = Scenario()

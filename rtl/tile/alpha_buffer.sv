@@ -3,7 +3,7 @@
 // ============================================================================
 
 module alpha_buffer #(
-  parameter int WINDOW       = 20,
+  parameter int WINDOW       = 16,
   parameter int ADDRESS_BITS = $clog2(WINDOW)
 ) (
   input  logic                    clk,

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module feeder #(
-  parameter int WINDOW = 20
+  parameter int WINDOW = 16
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -657,8 +657,12 @@ module feeder #(
     );
   end
 
-  for (genvar i = 0; i < LANES; i++) begin : g_forward_ready
-    assign forward_ready[i] = (supply[2 * i] >= 4'd5);
+  // An idle lane pops nothing, so its forward supply only grows and a value
+  // one cycle old is safe for the start decision.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LANES; i++) begin
+      forward_ready[i] <= (supply[2 * i] >= 4'd5);
+    end
   end
 
   // --------------------------------------------------------------------------

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module feeder_stream #(
-  parameter int WINDOW   = 20,
+  parameter int WINDOW   = 16,
   parameter bit REVERSED = 1'b0,
   parameter int DEPTH    = 6
 ) (
@@ -108,6 +108,7 @@ module feeder_stream #(
   logic [2:0]            pointer;
   logic [2:0]            pointer_last;
   logic                  push;
+  logic                  buffer_draining;
 
   assign land       = |land_select;
   assign switch_run = commit_here && !active;
@@ -233,24 +234,41 @@ module feeder_stream #(
   // Read request
   // --------------------------------------------------------------------------
 
-  // The buffer is free from the edge that moves its last byte, and a read
-  // lands three edges after its grant, so the request may go out in that cycle.
-  logic buffer_free;
-  logic buffer_draining;
+  // The request and its class leave from registers, so the arbiter starts
+  // from flops. A read lands at the earliest five edges after the cycle that
+  // raises the request, so a stream may ask while its buffer still holds up
+  // to five bytes, provided the queue has room for all of them and no byte
+  // is overwritten.
+  logic       request_next;
+  logic       buffer_fits;
+  logic [2:0] remaining;
+  logic [1:0] class_next;
 
-  assign buffer_draining = push && (pointer == pointer_last);
-  assign buffer_free     = !buffer_valid || buffer_draining;
-  assign request         = active && !pending && buffer_free && word_ready;
+  assign buffer_fits  = !buffer_valid
+                        || ((remaining <= 3'd4) && ((4'(count) + 4'(remaining)) < 4'(DEPTH)));
+  assign request_next = active && !pending && !granted && buffer_fits && word_ready;
 
   // Class 0 goes first: a queue that will run dry soonest
   always_comb begin
     if (count <= COUNT_BITS'(DEPTH / 2 - 1)) begin
-      request_class = 2'd0;
+      class_next = 2'd0;
     end else if (count <= COUNT_BITS'(DEPTH - 2)) begin
-      request_class = 2'd1;
+      class_next = 2'd1;
     end else begin
-      request_class = 2'd2;
+      class_next = 2'd2;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request <= 1'b0;
+    end else begin
+      request <= request_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request_class <= class_next;
   end
 
   assign request_bank = word_bank;
@@ -276,6 +294,8 @@ module feeder_stream #(
             | ({64{land_select[1]}} & bus_data_1)
             | ({64{land_select[2]}} & bus_data_2);
   end
+
+  assign buffer_draining = push && (pointer == pointer_last);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -349,7 +369,6 @@ module feeder_stream #(
   // The buffer moves one byte a cycle into the queue, so it counts for at
   // most four samples within the five edges that a stall decision covers.
   // A granted read lands within three edges and so counts for one sample.
-  logic [2:0] remaining;
   logic [2:0] buffer_credit;
 
   assign remaining = REVERSED ? pointer - pointer_last : pointer_last - pointer;

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module llr_reorder #(
-  parameter int WINDOW = 20
+  parameter int WINDOW = 16
 ) (
   input  logic        clk,
   input  logic        rst_n,

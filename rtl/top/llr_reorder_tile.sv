@@ -4,7 +4,7 @@
 
 module llr_reorder_tile #(
   parameter int TILE   = 0,
-  parameter int WINDOW = 20
+  parameter int WINDOW = 16
 ) (
   input  logic        clk,
   input  logic        rst_n,

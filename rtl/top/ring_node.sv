@@ -3,7 +3,7 @@
 // ============================================================================
 
 module ring_node #(
-  parameter int WINDOW = 20
+  parameter int WINDOW = 16
 ) (
   input  logic       ring_clk,
   input  logic       ring_rst_n,

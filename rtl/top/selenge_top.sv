@@ -3,7 +3,7 @@
 // ============================================================================
 
 module selenge_top #(
-  parameter int WINDOW = 20
+  parameter int WINDOW = 16
 ) (
   input  logic        clk,
   input  logic        rst_n,
