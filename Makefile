@@ -9,7 +9,7 @@ LEVELS  := selenge_tile selenge_top
 
 export TMPDIR := /tmp
 
-.PHONY: all test cases bench mutants early check-floorplan check-floorplan-fault place ci clean
+.PHONY: all test cases model-selftest bench mutants early early-tile early-top ci-function ci-flow clean
 
 all: test
 
@@ -24,7 +24,7 @@ model-selftest:
 	$(PYTHON) -m model.selenge_model --selftest
 
 # ----------------------------------------------------------------------------
-# Function: lock, design and bench at both levels
+# Function: lock, design, bench and mutants at both levels
 # ----------------------------------------------------------------------------
 
 bench:
@@ -41,16 +41,34 @@ mutants:
 # Physical flow through global placement
 # ----------------------------------------------------------------------------
 
--include flow/tile/tile.mk
--include flow/top/top.mk
+include flow/tile/tile.mk
+include flow/top/top.mk
+
+# The top's synthesis reads the placed tile's views.
+$(TOP_DIGESTS)/synth.sha256: | tile-abstract
+
+# ----------------------------------------------------------------------------
+# Early sign-off: constraints and taps before routing
+# ----------------------------------------------------------------------------
+
+early: early-tile early-top
+
+early-tile: tile-place
+	$(SIGNOFF) run signoff/selenge_tile.toml --early build/selenge_tile/placed.odb --out build/signoff/selenge_tile.early
+
+early-top: top-synth
+	$(SIGNOFF) run signoff/selenge_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/selenge_top.early
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-test: ci
+ci-function: model-selftest bench mutants
 
-ci: bench tile-place early check-floorplan check-floorplan-fault
+ci-flow: tile-check early
+
+test:
+	bash scripts/run_checks.sh
 
 clean:
 	rm -rf build/*

@@ -36,7 +36,7 @@ LEVELS = {
         "utilization":       None,
         "placed_growth":     None,
         "pin_edges":         [("smp_*", "left"), ("llr_*", "right"), ("*", "bottom")],
-        "signal_layers":     ["M4", "M5", "M6", "M7"],
+        "signal_layers":     ["M6", "M7"],
         "max_routing_layer": "M7",
         "supply_layer":      "M9",
         "orientations":      [("u_tile_[0-3]", {"R0"}),
@@ -49,15 +49,15 @@ LEVELS = {
     },
 }
 
-FLOP_PATTERN = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
-SCAN_PATTERN = re.compile(r"^SDF")
-GATE_PATTERN = re.compile(r"^ICG")
-TIE_PATTERN = re.compile(r"^TIELO")
-BUFFER_PATTERN = re.compile(r"^(BUF|HB)")
+FLOP_PATTERN     = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
+SCAN_PATTERN     = re.compile(r"^SDF")
+GATE_PATTERN     = re.compile(r"^ICG")
+TIE_PATTERN      = re.compile(r"^TIELO")
+BUFFER_PATTERN   = re.compile(r"^(BUF|HB)")
 INVERTER_PATTERN = re.compile(r"^INV")
-VT_PATTERN = re.compile(r"_ASAP7_75t_([A-Z]+)$")
-PHYSICAL_TYPES = {"CORE_WELLTAP", "CORE_SPACER", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST",
-                  "CORE_ANTENNACELL"}
+VT_PATTERN       = re.compile(r"_ASAP7_75t_([A-Z]+)$")
+PHYSICAL_TYPES   = {"CORE_WELLTAP", "CORE_SPACER", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST",
+                    "CORE_ANTENNACELL"}
 
 results = []
 
@@ -132,7 +132,7 @@ def check_keepouts(block, targets):
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
     zones = []
     for macro in macros:
-        x0, y0, x1, y1 = box_um(macro.getBBox().getBox(), dbu)
+        x0, y0, x1, y1 = box_um(macro.getBBox(), dbu)
         zones.append((macro.getName(), (x0 - halo, y0 - halo, x1 + halo, y1 + halo)))
 
     # Cell centres are judged, since global placement leaves cells a few

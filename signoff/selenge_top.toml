@@ -34,3 +34,9 @@ sdc  = ["constraints/selenge_top.sdc"]
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.v"]
+
+# The hardened tile, by the views of its own build.
+[[macro]]
+name = "selenge_tile"
+lef  = "build/selenge_tile/abstract/selenge_tile.lef"
+lib  = { slow = "build/selenge_tile/abstract/selenge_tile_slow.lib", typical = "build/selenge_tile/abstract/selenge_tile_typical.lib", fast = "build/selenge_tile/abstract/selenge_tile_fast.lib" }

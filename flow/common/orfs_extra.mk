@@ -56,7 +56,7 @@ export VIEW_ODB VIEW_SDC VIEW_DIR
 .PHONY: do-write-views
 do-write-views:
 	@mkdir -p $(VIEW_DIR)
-	for corner in $(CORNERS); do \
+	for corner in $(CORNERS) typical; do \
 	  VIEW_CORNER=$$corner $(OPENROAD_EXE) -no_splash -exit -threads $(NUM_CORES) \
 	    $(COMMON_DIR)/write_views.tcl > $(VIEW_DIR)/views_$$corner.log 2>&1 || exit 1; \
 	done

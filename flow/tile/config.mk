@@ -29,11 +29,12 @@ export ABC_CLOCK_PERIOD_IN_PS  = 1111
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
-# Two mappings are kept. The stock one uses the platform's adder map (FAx1,
-# HAxp5) and LVT and RVT only. The speed one maps adders through ABC's speed
-# script and allows SLVT, which the specification holds to 32% of cells. LVT
-# comes first in both and gives the flops and clock buffers.
-TILE_MAPPING ?= stock
+# Two mappings are kept. The speed one, which the tile is built with, maps
+# adders through ABC's speed script and allows SLVT, which the specification
+# holds to 32% of cells. The stock one uses the platform's adder map (FAx1,
+# HAxp5) with LVT and RVT only; it misses 1,111 ps in the ACS loop by about
+# 80 ps. LVT comes first in both and gives the flops and clock buffers.
+TILE_MAPPING ?= speed
 
 ifeq ($(TILE_MAPPING),speed)
 export ADDER_MAP_FILE =
@@ -48,6 +49,9 @@ endif
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# The typical view is written for the top's sign-off only; no stage times it.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 
 # ------------------------------------------------------------------------------
 # Floorplan

@@ -8,10 +8,10 @@ FLOW_HOME    ?= /opt/orfs/flow
 TILE_BUILD   ?= $(TILE_ROOT)/build/selenge_tile
 TILE_CORES   ?= 4
 
-# The stock mapping builds in the base variant and the speed mapping beside
-# it, so that both stay runnable (TILE_MAPPING=speed).
-TILE_MAPPING ?= stock
-TILE_VARIANT := $(if $(filter stock,$(TILE_MAPPING)),base,$(TILE_MAPPING))
+# The speed mapping builds in the base variant and the stock mapping beside
+# it, so that both stay runnable (TILE_MAPPING=stock).
+TILE_MAPPING ?= speed
+TILE_VARIANT := $(if $(filter speed,$(TILE_MAPPING)),base,$(TILE_MAPPING))
 TILE_OUT     := $(TILE_BUILD)$(if $(filter base,$(TILE_VARIANT)),,/$(TILE_VARIANT))
 
 TILE_RESULTS := $(TILE_BUILD)/results/asap7/selenge_tile/$(TILE_VARIANT)
