@@ -49,7 +49,9 @@
       "+test=resets +seed=4",
       "+test=ring +seed=5",
       "+test=flush +seed=6",
-      "+test=saturation +seed=7"
+      "+test=saturation +seed=7",
+      "+test=stalls +seed=3",
+      "+test=resets +seed=9"
     ]
   },
   "spec": "doc/specification.rst",
