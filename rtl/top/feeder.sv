@@ -62,7 +62,12 @@ module feeder #(
   localparam logic [4:0] PAD_END_WORD  = 5'((WINDOW - 1) / 8);
   localparam int         SLOTS         = 22;
   localparam logic [9:0] WRITE_LIMIT   = 10'((SLOTS - 2) * 32 + 31);
-  localparam int         QUEUE_DEPTH   = (WINDOW % 4 == 0) ? 6 : 8;
+
+  // A read returns six edges after its request. Seven queue entries keep
+  // every lane fed when the window is a multiple of four. Other windows cut
+  // one-sample chunks at window edges, each a full round trip, and take eleven.
+  localparam int         QUEUE_DEPTH   = (WINDOW % 4 == 0) ? 7 : 11;
+
   localparam logic [5:0] START_SPACING = 6'((2 * WINDOW + 256) / 8 - 1);
   localparam int         LANES         = 16;
   localparam int         STREAMS       = 32;
@@ -436,6 +441,7 @@ module feeder #(
   logic [5:0] ready_initial;
   logic [3:0] target_lane;
   logic [5:0] start_gap;
+  logic       start_ready;
 
   logic [LANES-1:0] lane_running;
   logic [LANES-1:0] forward_ready;
@@ -449,8 +455,7 @@ module feeder #(
   assign commit_go     = !committed && !segment_settle && !start_pending && !skip_now
                          && operand_ready && at_or_after(arrived_segment, next_segment)
                          && at_or_after(matured_segment, next_segment);
-  assign start_go      = committed && (phase == target_lane[3]) && !lane_running[target_lane]
-                         && forward_ready[target_lane] && (start_gap >= START_SPACING);
+  assign start_go      = start_ready && (phase == target_lane[3]);
 
   // Words of the committed segment already written, counted from its word -4
   always_comb begin
@@ -523,7 +528,7 @@ module feeder #(
   // phase equals its lane number.
   logic             stream_clock;
   logic [8:0]       lane_step    [LANES];
-  logic [8:0]       lane_segment [LANES];
+  logic [4:0]       lane_group   [LANES];
   logic [LANES-1:0] lane_first;
   logic [LANES-1:0] lane_starts;
   logic [LANES-1:0] lane_turn;
@@ -575,7 +580,7 @@ module feeder #(
       if (lane_turn[i]) begin
         if (lane_starts[i]) begin
           lane_step[i]    <= 9'd1;
-          lane_segment[i] <= next_segment;
+          lane_group[i]   <= next_segment[8:4];
           lane_first[i]   <= commit_first;
         end else begin
           lane_step[i] <= lane_step[i] + 9'd1;
@@ -598,14 +603,45 @@ module feeder #(
     end
   end
 
-  // Runs end in issue order, so the ending run is always the oldest one
+  // The start condition is predicted one cycle ahead, so that the start
+  // reaches the lanes and streams from a register. A target lane change never
+  // meets a commit in the same cycle, so the target read here is the next
+  // one too.
+  logic [LANES-1:0] lane_last;
+  logic             start_taken;
+  logic             committed_next;
+  logic             running_next;
+  logic             spacing_next;
+
+  for (genvar i = 0; i < LANES; i++) begin : g_last
+    assign lane_last[i] = lane_running[i] && (lane_step[i] == LAST_STEP);
+  end
+
+  assign start_taken    = start_go && step_en;
+  assign committed_next = commit_go || (committed && !start_taken);
+  assign running_next   = lane_running[target_lane]
+                          && !(step_en && (phase == target_lane[3]) && lane_last[target_lane]);
+  assign spacing_next   = !start_taken
+                          && ((start_gap == START_SPACING)
+                              || (step_en && (start_gap == START_SPACING - 6'd1)));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_ready <= 1'b0;
+    end else begin
+      start_ready <= committed_next && !running_next && forward_ready[target_lane] && spacing_next;
+    end
+  end
+
+  // Runs end in issue order, so the ending run is always the oldest one.
+  // Segment n always runs on lane n mod 16, so a lane keeps only n div 16.
   always_ff @(posedge stream_clock) begin
     if (!rst_n) begin
       retire_segment <= 9'd0;
     end else begin
       for (int i = 0; i < LANES; i++) begin
         if (lane_turn[i] && lane_running[i] && (lane_step[i] == LAST_STEP)) begin
-          retire_segment <= lane_segment[i] + 9'd1;
+          retire_segment <= {lane_group[i], 4'(i)} + 9'd1;
         end
       end
     end
@@ -619,19 +655,21 @@ module feeder #(
   logic [STREAMS-1:0]   request;
   logic [2*STREAMS-1:0] request_class;
   logic [3*STREAMS-1:0] request_bank;
-  logic [4:0]           request_slot [STREAMS];
-  logic [5:0]           request_word [STREAMS];
+  logic [5*STREAMS-1:0] request_slot;
+  logic [6*STREAMS-1:0] request_word;
   logic [STREAMS-1:0]   granted;
-  logic [2:0]           land_select  [STREAMS];
   logic [7:0]           stream_head  [STREAMS];
   logic [3:0]           supply       [STREAMS];
   logic [63:0]          bus_data     [3];
+  logic [2:0]           read_valid;
+  logic [14:0]          read_stream;
 
   for (genvar r = 0; r < STREAMS; r++) begin : g_stream
     feeder_stream #(
       .WINDOW   (WINDOW),
       .REVERSED (r % 2 == 1),
-      .DEPTH    (QUEUE_DEPTH)
+      .DEPTH    (QUEUE_DEPTH),
+      .INDEX    (r)
     ) u_stream (
       .clk            (clk),
       .rst_n          (rst_n),
@@ -644,10 +682,11 @@ module feeder #(
       .request        (request[r]),
       .request_class  (request_class[2*r +: 2]),
       .request_bank   (request_bank[3*r +: 3]),
-      .request_slot   (request_slot[r]),
-      .request_word   (request_word[r]),
+      .request_slot   (request_slot[5*r +: 5]),
+      .request_word   (request_word[6*r +: 6]),
       .granted        (granted[r]),
-      .land_select    (land_select[r]),
+      .read_valid     (read_valid),
+      .read_stream    (read_stream),
       .bus_data_0     (bus_data[0]),
       .bus_data_1     (bus_data[1]),
       .bus_data_2     (bus_data[2]),
@@ -691,38 +730,67 @@ module feeder #(
   // Read addresses
   // --------------------------------------------------------------------------
 
-  // A stream keeps its word position until the word lands, so the position
-  // read here is the one that was granted.
-  logic [6:0] bus_row [3];
-  logic [5:0] read_enable;
-  logic [6:0] read_address [6];
+  // The granted stream's word is selected and resolved to a slot and a word
+  // in that slot one edge after the grant, and the row one edge later. Word
+  // offsets 0 to 3 lie in the slot before, 36 to 38 in the slot after. A
+  // stream keeps its word until the word lands.
+  logic [2:0]  address_valid;
+  logic [14:0] address_stream;
+  logic [8:0]  address_bank;
+  logic [4:0]  address_slot [3];
+  logic [4:0]  address_word [3];
 
-  // Word offsets 0 to 3 lie in the slot before, 36 to 38 in the slot after
-  for (genvar k = 0; k < 3; k++) begin : g_address
+  for (genvar k = 0; k < 3; k++) begin : g_resolve
     logic [4:0] slot;
     logic [5:0] word;
     logic [4:0] word_slot;
-    logic [5:0] slot_word;
-    logic [5:0] bank_sum;
+    logic [4:0] slot_word;
 
-    assign slot = request_slot[grant_stream[5*k +: 5]];
-    assign word = request_word[grant_stream[5*k +: 5]];
+    assign slot = request_slot[5*grant_stream[5*k +: 5] +: 5];
+    assign word = request_word[6*grant_stream[5*k +: 5] +: 6];
 
     always_comb begin
       if (word < 6'd4) begin
         word_slot = slot_before(slot);
-        slot_word = word + 6'd28;
+        slot_word = 5'(word + 6'd28);
       end else if (word >= 6'd36) begin
         word_slot = slot_after(slot);
-        slot_word = word - 6'd36;
+        slot_word = 5'(word - 6'd36);
       end else begin
         word_slot = slot;
-        slot_word = word - 6'd4;
+        slot_word = 5'(word - 6'd4);
       end
     end
 
-    assign bank_sum   = {3'd0, slot_bank(word_slot)} + slot_word;
-    assign bus_row[k] = slot_row(word_slot) + {4'd0, divide_six(bank_sum)};
+    always_ff @(posedge clk) begin
+      address_slot[k] <= word_slot;
+      address_word[k] <= slot_word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      address_valid <= 3'd0;
+    end else begin
+      address_valid <= grant_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    address_stream <= grant_stream;
+    address_bank   <= grant_bank;
+  end
+
+  // Rows
+  logic [6:0] bus_row [3];
+  logic [5:0] read_enable;
+  logic [6:0] read_address [6];
+
+  for (genvar k = 0; k < 3; k++) begin : g_address
+    logic [5:0] bank_sum;
+
+    assign bank_sum   = {3'd0, slot_bank(address_slot[k])} + {1'b0, address_word[k]};
+    assign bus_row[k] = slot_row(address_slot[k]) + {4'd0, divide_six(bank_sum)};
   end
 
   always_comb begin
@@ -730,7 +798,7 @@ module feeder #(
       read_enable[b]  = 1'b0;
       read_address[b] = 7'd0;
       for (int k = 0; k < 3; k++) begin
-        if (grant_valid[k] && (grant_bank[3*k +: 3] == 3'(b))) begin
+        if (address_valid[k] && (address_bank[3*k +: 3] == 3'(b))) begin
           read_enable[b]  = 1'b1;
           read_address[b] = bus_row[k];
         end
@@ -742,28 +810,21 @@ module feeder #(
   // Sample buffer banks
   // --------------------------------------------------------------------------
 
-  logic [2:0]  read_valid;
-  logic [14:0] read_stream;
   logic [8:0]  read_bank;
-  logic [2:0]  return_valid;
-  logic [14:0] return_stream;
   logic [8:0]  return_bank;
   logic [63:0] bank_data [6];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_valid   <= 3'd0;
-      return_valid <= 3'd0;
+      read_valid <= 3'd0;
     end else begin
-      read_valid   <= grant_valid;
-      return_valid <= read_valid;
+      read_valid <= address_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    read_stream   <= grant_stream;
-    read_bank     <= grant_bank;
-    return_stream <= read_stream;
+    read_stream   <= address_stream;
+    read_bank     <= address_bank;
     return_bank   <= read_bank;
   end
 
@@ -809,12 +870,6 @@ module feeder #(
 
   for (genvar k = 0; k < 3; k++) begin : g_bus
     assign bus_data[k] = bank_data[return_bank[3*k +: 3]];
-  end
-
-  for (genvar r = 0; r < STREAMS; r++) begin : g_land
-    for (genvar k = 0; k < 3; k++) begin : g_select
-      assign land_select[r][k] = return_valid[k] && (return_stream[5*k +: 5] == 5'(r));
-    end
   end
 
   // --------------------------------------------------------------------------

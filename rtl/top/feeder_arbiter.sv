@@ -26,7 +26,6 @@ module feeder_arbiter #(
   // Lower classes come first, then index order inside a class. A stream
   // passed over moves to a lower class as its queue drains.
   logic [STREAMS-1:0] bank_winner  [BANKS];
-  logic [4:0]         winner_index [BANKS];
   logic [1:0]         winner_class [BANKS];
   logic [BANKS-1:0]   winner_valid;
 
@@ -37,7 +36,7 @@ module feeder_arbiter #(
     logic [STREAMS-1:0] chosen;
 
     for (genvar r = 0; r < STREAMS; r++) begin : g_candidate
-      assign candidate[r]        = request[r] && (bank[3*r +: 3] == 3'(b));
+      assign candidate[r]        = request[r] && !granted[r] && (bank[3*r +: 3] == 3'(b));
       assign candidate_first[r]  = candidate[r] && (class_code[2*r +: 2] == 2'd0);
       assign candidate_second[r] = candidate[r] && (class_code[2*r +: 2] == 2'd1);
     end
@@ -56,12 +55,10 @@ module feeder_arbiter #(
     end
 
     always_comb begin
-      bank_winner[b]  = '0;
-      winner_index[b] = 5'd0;
+      bank_winner[b] = '0;
       for (int r = STREAMS - 1; r >= 0; r--) begin
         if (chosen[r]) begin
-          bank_winner[b]  = STREAMS'(1) << r;
-          winner_index[b] = 5'(r);
+          bank_winner[b] = STREAMS'(1) << r;
         end
       end
     end
@@ -108,6 +105,47 @@ module feeder_arbiter #(
   end
 
   // --------------------------------------------------------------------------
+  // Grants
+  // --------------------------------------------------------------------------
+
+  logic [BUSES-1:0] bank_bus     [BANKS];
+  logic [4:0]       winner_index [BANKS];
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank_bus
+    for (genvar k = 0; k < BUSES; k++) begin : g_bus
+      assign bank_bus[b][k] = selected[b] && (rank[b] == 3'(k));
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      winner_index[b] = '0;
+      for (int r = 0; r < STREAMS; r++) begin
+        if (bank_winner[b][r]) begin
+          winner_index[b] = winner_index[b] | 5'(r);
+        end
+      end
+    end
+  end
+
+  // The grant leaves from a register. A stream still shows its request in
+  // the cycle after its grant, so that request is masked above.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      granted <= '0;
+    end else begin
+      for (int r = 0; r < STREAMS; r++) begin
+        granted[r] <= 1'b0;
+        for (int b = 0; b < BANKS; b++) begin
+          if (selected[b] && bank_winner[b][r]) begin
+            granted[r] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Grant registers
   // --------------------------------------------------------------------------
 
@@ -116,19 +154,15 @@ module feeder_arbiter #(
   logic [8:0]  next_bank;
 
   always_comb begin
-    granted     = '0;
     next_valid  = '0;
     next_stream = '0;
     next_bank   = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      if (selected[b]) begin
-        granted = granted | bank_winner[b];
-        for (int k = 0; k < BUSES; k++) begin
-          if (rank[b] == 3'(k)) begin
-            next_valid[k]        = 1'b1;
-            next_stream[5*k +: 5] = winner_index[b];
-            next_bank[3*k +: 3]   = 3'(b);
-          end
+    for (int k = 0; k < BUSES; k++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        if (bank_bus[b][k]) begin
+          next_valid[k]         = 1'b1;
+          next_bank[3*k +: 3]   = next_bank[3*k +: 3] | 3'(b);
+          next_stream[5*k +: 5] = next_stream[5*k +: 5] | winner_index[b];
         end
       end
     end

@@ -5,7 +5,8 @@
 module feeder_stream #(
   parameter int WINDOW   = 16,
   parameter bit REVERSED = 1'b0,
-  parameter int DEPTH    = 6
+  parameter int DEPTH    = 6,
+  parameter int INDEX    = 0
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -27,7 +28,8 @@ module feeder_stream #(
   input  logic        granted,
 
   // read return
-  input  logic [2:0]  land_select,
+  input  logic [2:0]  read_valid,
+  input  logic [14:0] read_stream,
   input  logic [63:0] bus_data_0,
   input  logic [63:0] bus_data_1,
   input  logic [63:0] bus_data_2,
@@ -110,6 +112,21 @@ module feeder_stream #(
   logic                  push;
   logic                  buffer_draining;
 
+  // A read reaches the buffer two edges after the SRAM read, on the bus that
+  // carried it. The stream decodes its own number from the read stage into a
+  // register, so that the landing starts from a flop next to the buffer.
+  logic [2:0] land_select;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      land_select <= 3'd0;
+    end else begin
+      for (int k = 0; k < 3; k++) begin
+        land_select[k] <= read_valid[k] && (read_stream[5*k +: 5] == 5'(INDEX));
+      end
+    end
+  end
+
   assign land       = |land_select;
   assign switch_run = commit_here && !active;
 
@@ -167,7 +184,6 @@ module feeder_stream #(
   // --------------------------------------------------------------------------
 
   logic [5:0] next_word;
-  logic [8:0] next_offset;
   logic [5:0] next_ready_words;
 
   always_comb begin
@@ -187,12 +203,9 @@ module feeder_stream #(
     end
   end
 
-  assign next_offset = switch_run ? commit_offset : bank_offset;
-
   always_ff @(posedge clk) begin
     if (switch_run || land) begin
-      word      <= next_word;
-      word_bank <= bank_of(next_offset, next_word);
+      word <= next_word;
     end
     if (switch_run) begin
       slot          <= commit_slot;
@@ -223,29 +236,31 @@ module feeder_stream #(
     end
   end
 
-  // The bank of the next word and whether it is written are kept in
-  // registers, so the arbiter sees short paths from every stream.
+  // The bank of the word is registered one edge after the word moves. The
+  // arbiter reads it no earlier than that, from the request register.
   always_ff @(posedge clk) begin
     ready_words <= next_ready_words;
-    word_ready  <= (next_ready_words > next_word);
+    word_bank   <= bank_of(bank_offset, word);
   end
+
+  assign word_ready = (ready_words > word);
 
   // --------------------------------------------------------------------------
   // Read request
   // --------------------------------------------------------------------------
 
-  // The request and its class leave from registers, so the arbiter starts
-  // from flops. A read lands at the earliest five edges after the cycle that
-  // raises the request, so a stream may ask while its buffer still holds up
-  // to five bytes, provided the queue has room for all of them and no byte
-  // is overwritten.
+  // The request and its class leave from registers, and the grant returns
+  // from a register. A read lands six edges after the cycle that raises the
+  // request at the earliest, so a stream may ask while its buffer still holds
+  // up to six bytes, provided the queue has room for all of them. The queue
+  // then takes a byte at every edge and no byte is overwritten.
   logic       request_next;
   logic       buffer_fits;
   logic [2:0] remaining;
   logic [1:0] class_next;
 
   assign buffer_fits  = !buffer_valid
-                        || ((remaining <= 3'd4) && ((4'(count) + 4'(remaining)) < 4'(DEPTH)));
+                        || ((remaining <= 3'd5) && ((5'(count) + 5'(remaining)) < 5'(DEPTH)));
   assign request_next = active && !pending && !granted && buffer_fits && word_ready;
 
   // Class 0 goes first: a queue that will run dry soonest
@@ -368,7 +383,8 @@ module feeder_stream #(
 
   // The buffer moves one byte a cycle into the queue, so it counts for at
   // most four samples within the five edges that a stall decision covers.
-  // A granted read lands within three edges and so counts for one sample.
+  // A read lands within three edges after pending rises, so it counts for
+  // one sample.
   logic [2:0] buffer_credit;
 
   assign remaining = REVERSED ? pointer - pointer_last : pointer_last - pointer;
