@@ -243,7 +243,7 @@ Address  Name        Access  Reset  Content
 0x00     IDENTITY    RO      0x5E   block identity
 0x01     CONTROL     RW      0x00   pause and flush
 0x02     STATUS      R/W1C   0x00   sticky operand status and flush state
-0x03     WINDOW      RO      W      window length, 0x14 at W = 20
+0x03     WINDOW      RO      W      window length, 0x10 as built (W = 16)
 =======  ==========  ======  =====  =============================================
 
 The bits of CONTROL and STATUS are given in the table below. Bits that are not

@@ -32,8 +32,11 @@ selenge_top   1                       spine logic, 12 SRAM macros, the eight til
 ============  ======================  =================================================  ================
 
 The block holds about 216,000 placed cells. The window length W is the
-parameter WINDOW of both levels. It is 20, and the values 16 to 24 are legal.
-Figures that depend on W are given at W = 20 and as a formula in W.
+parameter WINDOW of both levels. The values 16 to 24 are legal, and WINDOW is
+16, the length that brings the tile nearest its planned size after the trial
+synthesis (the run records give the counts). Figures that depend on W are given
+as a formula in W, and the worked schedule of section 4 is shown at W = 20,
+where the last window is short.
 
 The figures in this document are derived targets. Measured figures are kept in
 the run records with the run that produced them. Figures that rest on the
@@ -984,7 +987,7 @@ Static IR drop                              1.0% tile, 2.0% top, 3% in all
 Throughput                                  4,096 symbols per 2·(256 + 2W) cycles
 Stall bound                                 every tile frozen within 3 cycles of stall_q
 Standard-cell power while stalled           at most 18% of full load
-Window                                      16 to 24, 20 by default
+Window                                      16 to 24, 16 as built
 ==========================================  ==============================================
 
 
