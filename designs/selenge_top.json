@@ -64,7 +64,8 @@
   "flow": {
     "config": "flow/top/config.mk",
     "sdc": [
-      "constraints/selenge_top.sdc"
+      "constraints/selenge_top.sdc",
+      "constraints/selenge_top_scan.sdc"
     ]
   },
   "goal": {

@@ -20,11 +20,11 @@ gds   = "build/selenge_top/results/asap7/selenge_top/base/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/selenge_top.sdc"]
+sdc  = ["constraints/selenge_top.sdc", "constraints/selenge_top_scan.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/selenge_top.sdc"]
+sdc  = ["constraints/selenge_top.sdc", "constraints/selenge_top_scan.sdc"]
 
 # ----------------------------------------------------------------------------
 # Macros
