@@ -172,7 +172,35 @@ module feeder #(
   endfunction
 
   // --------------------------------------------------------------------------
-  // Write pointer and sample port
+  // Sample port registers
+  // --------------------------------------------------------------------------
+
+  // A beat is accepted at the edge where smp_valid and smp_ready are both 1.
+  // The port registers hold it for one cycle before it reaches the write
+  // pointer, so ready_held keeps the smp_ready of that edge.
+  logic        port_valid;
+  logic        ready_held;
+  logic [63:0] port_data;
+  logic        port_accept;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+      ready_held <= 1'b0;
+    end else begin
+      port_valid <= smp_valid;
+      ready_held <= smp_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    port_data <= smp_data;
+  end
+
+  assign port_accept = port_valid && ready_held;
+
+  // --------------------------------------------------------------------------
+  // Write pointer
   // --------------------------------------------------------------------------
 
   logic [8:0]  write_segment;
@@ -180,7 +208,6 @@ module feeder #(
   logic [4:0]  write_slot;
   logic [2:0]  write_bank;
   logic [6:0]  write_row;
-  logic        accept;
   logic        pad_write;
   logic        pad_final;
   logic        write_go;
@@ -195,13 +222,12 @@ module feeder #(
   logic        padding;
   logic [8:0]  pad_segment;
 
-  assign accept            = smp_valid && smp_ready;
   assign occupied_segments = 5'(write_segment - retire_segment);
   assign occupied          = {occupied_segments, write_word};
   assign room              = (occupied <= WRITE_LIMIT);
   assign pad_write         = padding && room;
   assign pad_final         = pad_write && (write_segment == pad_segment) && (write_word == PAD_END_WORD);
-  assign write_go          = accept || pad_write;
+  assign write_go          = port_accept || pad_write;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -231,9 +257,12 @@ module feeder #(
     end
   end
 
+  // The room test counts the beat still in the port registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       smp_ready <= 1'b0;
+    end else if (port_accept) begin
+      smp_ready <= !flush_request && !flush_busy && (occupied < WRITE_LIMIT - 10'd1);
     end else begin
       smp_ready <= !flush_request && !flush_busy && (occupied < WRITE_LIMIT);
     end
@@ -261,7 +290,7 @@ module feeder #(
   // Padding writes zero words through the same register
   always_ff @(posedge clk) begin
     beat_row  <= write_row;
-    beat_data <= accept ? smp_data : 64'd0;
+    beat_data <= port_accept ? port_data : 64'd0;
   end
 
   assign word_written = |beat_write;
@@ -270,38 +299,21 @@ module feeder #(
   // Streams and cut-off beats
   // --------------------------------------------------------------------------
 
-  logic       beat_accepted;
-  logic       beat_first;
-  logic [8:0] beat_segment;
-  logic [4:0] beat_word;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      beat_accepted <= 1'b0;
-    end else begin
-      beat_accepted <= accept;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    beat_first   <= !stream_open;
-    beat_segment <= write_segment;
-    beat_word    <= write_word;
-  end
-
+  // The write pointer still shows the beat in the port registers, so the
+  // cut-off pulse follows the accepting edge by one edge, as opgen expects.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cut_valid    <= 1'b0;
       stream_start <= 1'b0;
     end else begin
-      cut_valid    <= beat_accepted && (beat_first || (beat_word == CUT_WORD));
-      stream_start <= beat_accepted && beat_first;
+      cut_valid    <= port_accept && (!stream_open || (write_word == CUT_WORD));
+      stream_start <= port_accept && !stream_open;
     end
   end
 
   always_ff @(posedge clk) begin
-    cut_segment          <= beat_first ? beat_segment : beat_segment + 9'd1;
-    stream_first_segment <= beat_segment;
+    cut_segment          <= stream_open ? write_segment + 9'd1 : write_segment;
+    stream_first_segment <= write_segment;
   end
 
   always_ff @(posedge clk) begin
@@ -311,7 +323,7 @@ module feeder #(
       arrived_segment <= 9'h1ff;
     end else if (pad_final) begin
       stream_open <= 1'b0;
-    end else if (accept) begin
+    end else if (port_accept) begin
       stream_open     <= 1'b1;
       arrived_segment <= write_segment;
       if (!stream_open) begin
@@ -389,6 +401,9 @@ module feeder #(
 
   assign last_segment = (write_word == 5'd0) ? write_segment - 9'd1 : write_segment;
 
+  // A beat accepted in the cycle of the flush request is still in the port
+  // registers one cycle later, so the flush waits for it to reach the write
+  // pointer before it measures the stream.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flush_busy    <= 1'b0;
@@ -400,10 +415,10 @@ module feeder #(
       if (flush_request && !flush_busy) begin
         flush_busy    <= 1'b1;
         flush_pending <= 1'b1;
-      end else if (flush_pending && !stream_open) begin
+      end else if (flush_pending && !port_accept && !stream_open) begin
         flush_busy    <= 1'b0;
         flush_pending <= 1'b0;
-      end else if (flush_pending && !skip_valid) begin
+      end else if (flush_pending && !port_accept && !skip_valid) begin
         flush_pending <= 1'b0;
         padding       <= 1'b1;
       end else if (pad_final) begin

@@ -116,6 +116,8 @@ module opgen (
   logic [8:0]  head_lag;
   logic        head_applies;
   logic        head_before;
+  logic        head_applies_held;
+  logic        head_before_held;
 
   assign queue_full   = (count == 4'(DEPTH));
   assign insert       = update_valid && !queue_full;
@@ -124,7 +126,7 @@ module opgen (
   assign head_lag     = next_segment - head_target;
   assign head_applies = (count != 4'd0) && !head_lag[8];
   assign head_before  = head_applies && (head_lag != 9'd0);
-  assign pop          = issue && step_en && head_applies;
+  assign pop          = issue && step_en && head_applies_held;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic        entry_clock;
@@ -163,6 +165,21 @@ module opgen (
     end
   end
 
+  // The pop and the broadcast clock gate take the head test from registers,
+  // one cycle old. That is exact at every issue edge: next_segment and the
+  // head last changed at a run start or skip at least two cycles before, and
+  // an update inserted into an empty queue is aimed after the last cut-off,
+  // which is at or after next_segment once that run may issue.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_applies_held <= 1'b0;
+      head_before_held  <= 1'b0;
+    end else begin
+      head_applies_held <= head_applies;
+      head_before_held  <= head_before;
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Status bits
   // --------------------------------------------------------------------------
@@ -173,7 +190,7 @@ module opgen (
       opd_late <= 1'b0;
       opd_full <= 1'b0;
     end else begin
-      if ((insert && !on_time) || (pop && head_before)) begin
+      if ((insert && !on_time) || (pop && head_before_held)) begin
         opd_late <= 1'b1;
       end else if (clear_late) begin
         opd_late <= 1'b0;
@@ -192,8 +209,8 @@ module opgen (
 
   // Steps 1 and 2 form P0 and P1, steps 5 to 12 find the smallest constant,
   // and steps 13 to 20 recompute each constant relative to it. Each step
-  // passes an operand register and the product register before its result,
-  // and steps 3 and 4 wait for P1.
+  // passes the operand, partial product and rounding registers before its
+  // result, and steps 3 and 4 wait for P1.
   localparam logic [4:0] STEP_P0     = 5'd1;
   localparam logic [4:0] STEP_P1     = 5'd2;
   localparam logic [4:0] STEP_SEARCH = 5'd5;
@@ -204,16 +221,19 @@ module opgen (
   logic [4:0] derive_step;
   logic [4:0] factor_step;
   logic [4:0] product_step;
+  logic [4:0] rounded_step;
   logic       derive_start;
 
   assign derive_start = (count != 4'd0) && !staged && !pop && (derive_step == 5'd0)
-                        && (factor_step == 5'd0) && (product_step == 5'd0);
+                        && (factor_step == 5'd0) && (product_step == 5'd0)
+                        && (rounded_step == 5'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       derive_step  <= 5'd0;
       factor_step  <= 5'd0;
       product_step <= 5'd0;
+      rounded_step <= 5'd0;
       staged       <= 1'b0;
     end else begin
       if (derive_start) begin
@@ -225,9 +245,10 @@ module opgen (
       end
       factor_step  <= derive_step;
       product_step <= factor_step;
+      rounded_step <= product_step;
       if (pop) begin
         staged <= 1'b0;
-      end else if (product_step == STEP_LAST) begin
+      end else if (rounded_step == STEP_LAST) begin
         staged <= 1'b1;
       end
     end
@@ -237,25 +258,61 @@ module opgen (
   // Update fields
   // --------------------------------------------------------------------------
 
-  // The head entry stays in place until it is applied, which needs the
-  // finished set, so the derivation reads it directly.
+  // The head entry stays in place until it is applied, so a copy taken at
+  // the start holds for the whole derivation. The copy keeps the head select
+  // out of the multiplier operand paths.
+  logic [31:0]        working_data;
+  logic               working_clock;
   logic signed [7:0]  h0;
   logic signed [7:0]  h1;
   logic        [7:0]  scale;
   logic        [7:0]  shaping;
-  logic signed [15:0] p0;
-  logic signed [15:0] p1;
 
-  assign h0      = head_data[7:0];
-  assign h1      = head_data[15:8];
-  assign scale   = head_data[23:16];
-  assign shaping = head_data[31:24];
+  clock_gate u_working_gate (
+    .clk         (clk),
+    .enable      (derive_start),
+    .test_enable (scan_en),
+    .gated_clk   (working_clock)
+  );
+
+  always_ff @(posedge working_clock) begin
+    working_data <= head_data;
+  end
+
+  assign h0      = working_data[7:0];
+  assign h1      = working_data[15:8];
+  assign scale   = working_data[23:16];
+  assign shaping = working_data[31:24];
 
   // --------------------------------------------------------------------------
   // Multiplier operands
   // --------------------------------------------------------------------------
 
+  logic signed [10:0] h0_triple;
+  logic signed [10:0] h1_triple;
+  logic signed [15:0] p0;
+  logic signed [15:0] p1;
+  logic signed [18:0] p0_triple;
+  logic signed [18:0] p1_triple;
+  logic               select_p0;
+  logic               select_p1;
   logic [2:0]         branch;
+
+  always_ff @(posedge clk) begin
+    if (derive_step == STEP_P0) begin
+      h0_triple <= 11'(h0) + 11'(h0) + 11'(h0);
+      h1_triple <= 11'(h1) + 11'(h1) + 11'(h1);
+    end
+  end
+
+  // Step decode for the next step, so the operand select starts from flops
+  always_ff @(posedge clk) begin
+    select_p0 <= (derive_step == 5'd0);
+    select_p1 <= (derive_step == STEP_P0);
+    branch    <= derive_step[2:0] - 3'd4;
+  end
+
+  logic               tap_negative;
   logic signed [10:0] h0_term;
   logic signed [10:0] h1_term;
   logic signed [18:0] p0_term;
@@ -263,48 +320,25 @@ module opgen (
   logic signed [10:0] factor_x;
   logic signed [18:0] factor_y;
 
-  assign branch = derive_step[2:0] - 3'd5;
-
   // v = +1 or +3
-  always_comb begin
-    if (branch[0]) begin
-      h0_term = 11'(h0) + 11'(h0) + 11'(h0);
-      p0_term = 19'(p0) + 19'(p0) + 19'(p0);
-    end else begin
-      h0_term = 11'(h0);
-      p0_term = 19'(p0);
-    end
-  end
+  assign h0_term = branch[0] ? h0_triple : 11'(h0);
+  assign p0_term = branch[0] ? p0_triple : 19'(p0);
 
-  // u = -3, -1, +1 or +3
-  always_comb begin
-    case (branch[2:1])
-      2'd0: begin
-        h1_term = -(11'(h1) + 11'(h1) + 11'(h1));
-        p1_term = -(19'(p1) + 19'(p1) + 19'(p1));
-      end
-      2'd1: begin
-        h1_term = -11'(h1);
-        p1_term = -19'(p1);
-      end
-      2'd2: begin
-        h1_term = 11'(h1);
-        p1_term = 19'(p1);
-      end
-      default: begin
-        h1_term = 11'(h1) + 11'(h1) + 11'(h1);
-        p1_term = 19'(p1) + 19'(p1) + 19'(p1);
-      end
-    endcase
-  end
+  // |u| = 3 for u = -3 or +3, u < 0 for u = -3 or -1
+  assign h1_term      = (branch[2] == branch[1]) ? h1_triple : 11'(h1);
+  assign p1_term      = (branch[2] == branch[1]) ? p1_triple : 19'(p1);
+  assign tap_negative = !branch[2];
 
   always_comb begin
-    if (derive_step == STEP_P0) begin
+    if (select_p0) begin
       factor_x = 11'(h0);
       factor_y = {11'd0, scale};
-    end else if (derive_step == STEP_P1) begin
+    end else if (select_p1) begin
       factor_x = 11'(h1);
       factor_y = {11'd0, scale};
+    end else if (tap_negative) begin
+      factor_x = h0_term - h1_term;
+      factor_y = p0_term - p1_term;
     end else begin
       factor_x = h0_term + h1_term;
       factor_y = p0_term + p1_term;
@@ -315,53 +349,96 @@ module opgen (
   // Multiplier
   // --------------------------------------------------------------------------
 
+  // The product is kept as two partial products over the low ten and the
+  // high nine bits of factor_y. The whole 11 x 19 product did not fit one
+  // cycle at placement, and its final sum joins the rounding adder instead.
   logic signed [10:0] factor_x_q;
   logic signed [18:0] factor_y_q;
-  logic signed [29:0] product;
+  logic signed [10:0] factor_y_low;
+  logic signed [8:0]  factor_y_high;
+  logic signed [20:0] partial_low;
+  logic signed [19:0] partial_high;
+  logic signed [30:0] product;
+  logic signed [15:0] product_low;
 
   always_ff @(posedge clk) begin
     factor_x_q <= factor_x;
     factor_y_q <= factor_y;
-    product    <= factor_x_q * factor_y_q;
+  end
+
+  assign factor_y_low  = {1'b0, factor_y_q[9:0]};
+  assign factor_y_high = factor_y_q[18:10];
+
+  always_ff @(posedge clk) begin
+    partial_low  <= factor_x_q * factor_y_low;
+    partial_high <= factor_x_q * factor_y_high;
+  end
+
+  assign product     = (31'(partial_high) <<< 10) + 31'(partial_low);
+  assign product_low = 16'({partial_high[5:0], 10'd0}) + 16'(partial_low);
+
+  // P0 and P1 fit 16 bits, so only the low half of the sum is formed here
+  always_ff @(posedge clk) begin
+    if (product_step == STEP_P0) begin
+      p0        <= product_low;
+      p0_triple <= 19'(product_low) + 19'(product_low) + 19'(product_low);
+    end
+    if (product_step == STEP_P1) begin
+      p1        <= product_low;
+      p1_triple <= 19'(product_low) + 19'(product_low) + 19'(product_low);
+    end
   end
 
   // --------------------------------------------------------------------------
-  // Constant rounding and search
+  // Constant rounding
   // --------------------------------------------------------------------------
 
-  logic [2:0]  product_branch;
+  logic        product_nine;
   logic [22:0] prior_term;
   logic [30:0] full_constant;
   logic [15:0] rounded_constant;
-  logic [15:0] smallest_constant;
-  logic [15:0] relative_constant;
-  logic [9:0]  clipped_constant;
-  logic [9:0]  scaled_tap;
 
-  assign product_branch = product_step[2:0] - 3'd5;
+  // Branch j = step - 5 has v = +3 for odd j, which falls on even steps
+  assign product_nine = !product_step[0];
 
   // 512 * lambda * v * v, with v * v = 1 or 9
-  assign prior_term = product_branch[0] ? ({6'd0, shaping, 9'd0} + {3'd0, shaping, 12'd0})
-                                        : {6'd0, shaping, 9'd0};
+  assign prior_term = product_nine ? ({6'd0, shaping, 9'd0} + {3'd0, shaping, 12'd0})
+                                   : {6'd0, shaping, 9'd0};
 
-  assign full_constant     = 31'(product) + {8'd0, prior_term} + 31'd4096;
-  assign rounded_constant  = 16'(full_constant >> 13);
-  assign relative_constant = rounded_constant - smallest_constant;
-  assign clipped_constant  = (relative_constant > 16'd1023) ? 10'd1023 : relative_constant[9:0];
-  assign scaled_tap        = 10'((product + 30'sd32) >>> 6);
+  assign full_constant    = 31'(product) + {8'd0, prior_term} + 31'd4096;
+  assign rounded_constant = 16'(full_constant >> 13);
+
+  logic [15:0] rounded;
 
   always_ff @(posedge clk) begin
-    if (product_step == STEP_P0) begin
-      p0 <= product[15:0];
-    end
-    if (product_step == STEP_P1) begin
-      p1 <= product[15:0];
-    end
-    if (product_step == STEP_SEARCH) begin
-      smallest_constant <= rounded_constant;
-    end else if ((product_step > STEP_SEARCH) && (product_step < STEP_WRITE)
-                 && (rounded_constant < smallest_constant)) begin
-      smallest_constant <= rounded_constant;
+    rounded <= rounded_constant;
+  end
+
+  // --------------------------------------------------------------------------
+  // Constant search
+  // --------------------------------------------------------------------------
+
+  logic [2:0]         rounded_branch;
+  logic [15:0]        smallest_constant;
+  logic [15:0]        relative_constant;
+  logic [9:0]         clipped_constant;
+  logic signed [16:0] tap_sum;
+  logic [9:0]         scaled_tap;
+
+  assign rounded_branch    = rounded_step[2:0] - 3'd5;
+  assign relative_constant = rounded - smallest_constant;
+  assign clipped_constant  = (relative_constant > 16'd1023) ? 10'd1023 : relative_constant[9:0];
+
+  // P0 and P1 fit 16 bits, so the tap rounding reads the product copies
+  assign tap_sum    = ((rounded_step == STEP_P0) ? 17'(p0) : 17'(p1)) + 17'sd32;
+  assign scaled_tap = 10'(tap_sum >>> 6);
+
+  always_ff @(posedge clk) begin
+    if (rounded_step == STEP_SEARCH) begin
+      smallest_constant <= rounded;
+    end else if ((rounded_step > STEP_SEARCH) && (rounded_step < STEP_WRITE)
+                 && (rounded < smallest_constant)) begin
+      smallest_constant <= rounded;
     end
   end
 
@@ -374,17 +451,17 @@ module opgen (
   logic        staging_clock;
   logic [3:0]  staging_field;
 
-  assign staging_enable = (product_step == STEP_P0) || (product_step == STEP_P1)
-                          || (product_step >= STEP_WRITE);
+  assign staging_enable = (rounded_step == STEP_P0) || (rounded_step == STEP_P1)
+                          || (rounded_step >= STEP_WRITE);
 
   // Field 0 is a0, field 1 is a1, fields 2 to 9 are k(u, v) for j = 0 to 7
   always_comb begin
-    if (product_step == STEP_P0) begin
+    if (rounded_step == STEP_P0) begin
       staging_field = 4'd0;
-    end else if (product_step == STEP_P1) begin
+    end else if (rounded_step == STEP_P1) begin
       staging_field = 4'd1;
     end else begin
-      staging_field = 4'd2 + {1'b0, product_branch};
+      staging_field = 4'd2 + {1'b0, rounded_branch};
     end
   end
 
