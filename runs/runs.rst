@@ -1,0 +1,36 @@
+.. ===========================================================================
+.. runs.rst : table of the flow runs
+.. ===========================================================================
+
+===========
+Run table
+===========
+
+The table lists every flow run that decided something, newest last. Timing
+is setup at the slow corner in the functional mode with an ideal clock, 5%
+OCV and 33 ps of uncertainty; hold is the worst hold slack at the same
+stage. Overflow and DRC count belong to routing stages, which no run has
+reached yet. Area is the standard-cell area of the stage (the synthesized area
+where the placed one was not kept). The run records
+named in the last column give the cause and the fix.
+
+=====  ============  =========================  ============  =========  ========  ========  =========  ===========  ==================================
+Run    Level         Stage                      WNS (ps)      TNS (ns)   Hold      Overflow  DRC count  Area (um2)   Record
+=====  ============  =========================  ============  =========  ========  ========  =========  ===========  ==================================
+1      selenge_tile  synthesis, W 20, stock     not timed     not timed  not run   not run   not run    3,767        tile_trial_synthesis.rst
+2      selenge_tile  global placement, W 20,    -315          not kept   not run   not run   not run    3,767        tile_trial_synthesis.rst
+                     stock
+3      selenge_tile  global placement, W 20,    +30.0         0          -1.8      not run   not run    5,481        tile_trial_synthesis.rst
+                     speed
+4      selenge_top   global placement, W 20     -311.2        -29.3      not run   not run   not run    10,592       top_trial_placement.rst
+5      selenge_tile  global placement, W 16,    -82.7         -1.25      +0.05     not run   not run    4,372        tile_trial_synthesis.rst
+                     stock
+6      selenge_tile  global placement, W 16,    +179.0        0          -1.9      not run   not run    5,403        tile_trial_synthesis.rst
+                     speed
+7      selenge_top   global placement, W 16     -105.2        -7.94      not run   not run   not run    9,666        top_trial_placement.rst
+8      selenge_top   global placement, W 16     +34.9         0          not run   not run   not run    9,729        top_trial_placement.rst
+=====  ============  =========================  ============  =========  ========  ========  =========  ===========  ==================================
+
+Runs 6 and 8 are the current state (``make tile-place`` and ``make top-place
+top-report``). The tile's hold figure is before any clock tree, with ideal
+clocks; the top's was not reported at that stage.
