@@ -528,8 +528,11 @@ module selenge_tb;
     end
   endtask
 
+  // Once CONTROL.FLUSH reads 0 the padding is written, so the bit and
+  // STATUS.FLUSH_BUSY must stay 0 in the reads that follow.
   task automatic poll_flush();
     logic [7:0] control;
+    logic [7:0] status;
     int         polls;
 
     polls = 0;
@@ -545,6 +548,16 @@ module selenge_tb;
       if (polls > 4000) begin
         fail("CONTROL.FLUSH never returned to 0");
         break;
+      end
+    end
+
+    // Flush done stays done
+    for (int i = 0; i < 4; i++) begin
+      u_ring.read(ADDRESS_CONTROL, control);
+      u_ring.read(ADDRESS_STATUS, status);
+      if (control[CONTROL_FLUSH] || status[STATUS_FLUSH_BUSY]) begin
+        fail($sformatf("CONTROL.FLUSH or STATUS.FLUSH_BUSY reads 1 again after reading 0 (%h, %h)", control,
+                       status));
       end
     end
   endtask
@@ -711,6 +724,26 @@ module selenge_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Core reset inside a long stream
+  // --------------------------------------------------------------------------
+  // The case's first stream runs up to a beat by which every lane has a run
+  // in flight; the input then stops, and the core is reset a few cycles
+  // later with the stream queues partly filled and the reorder ring partly
+  // written. After a core reset the next stream opens at segment 0 with the
+  // zero operand set and an empty queue, so the case starts over from its
+  // first beat and its own lines apply again.
+  task automatic restart_case(input int beats, input int delay);
+    u_stream.run_until(u_stream.next_control(u_stream.next_event), beats);
+    wait_clk(delay);
+    $display("BENCH INFO core reset at beat %0d, %0d lines out; case starts over", u_stream.next_beat,
+             u_llr.next_line);
+    u_stream.next_beat  = 0;
+    u_stream.next_event = 1;
+    core_reset(CORE_RESET_MINIMUM, 1'b1, update_at_next_beat(), 1'b1);
+    u_llr.start_stream(0, stream_boundary(1));
+  endtask
+
+  // --------------------------------------------------------------------------
   // Case loop
   // --------------------------------------------------------------------------
   task automatic run_case();
@@ -769,12 +802,17 @@ module selenge_tb;
   // --------------------------------------------------------------------------
   // Input gaps and llr_ready lows change every 600 cycles. Periods of 7, 9,
   // 11 and 13 cycles walk every pattern across both phases of a lane step
-  // and across the 37-cycle spacing of run starts.
+  // and across the 37-cycle spacing of run starts. The starvation pattern
+  // lasts 2,400 cycles: the input stops for 100 cycles before beat 1 of
+  // every segment, so that every tile freezes and the reorder ring drains
+  // up to the oldest segment in flight, once for every slot of the ring.
   task automatic stall_patterns();
     int phase;
+    int length;
     phase = seed;
     while (!case_done) begin
-      case (phase % 6)
+      length = 600;
+      case (phase % 7)
         0: begin
           u_stream.set_gaps(35, 0, 0, 0, 0, 0);
           u_llr.set_back_pressure(0, 0, 0, 0, 0, 0);
@@ -795,13 +833,20 @@ module selenge_tb;
           u_stream.set_gaps(0, 13, 5, phase % 13, 0, 0);
           u_llr.set_back_pressure(0, 11, 1 + phase % 5, phase % 11, 0, 0);
         end
+        5: begin
+          u_stream.set_gaps(0, 0, 0, 0, 0, 0);
+          u_stream.set_starvation(1, 1, 100);
+          u_llr.set_back_pressure(0, 0, 0, 0, 0, 0);
+          length = 2400;
+        end
         default: begin
           u_stream.set_gaps(25, 0, 0, 0, 5, 30);
           u_llr.set_back_pressure(25, 0, 0, 0, 5, 30);
         end
       endcase
       phase = phase + 1;
-      wait_clk(600);
+      wait_clk(length);
+      u_stream.set_starvation(0, 0, 0);
     end
   endtask
 
@@ -939,6 +984,7 @@ module selenge_tb;
   task automatic test_workload();
     longint steady;
     longint difference;
+    restart_case(BEATS_PER_SEGMENT * 18 + 5, 3);
     run_case();
     steady = 0;
     for (int k = 1; k < u_llr.blocks_done; k++) begin
@@ -968,6 +1014,7 @@ module selenge_tb;
         branch_done[6] = 1'b1;
       end
     join_none
+    restart_case(BEATS_PER_SEGMENT * (16 + 2 * seed) + 11 * seed, 20 * seed);
     run_case();
     wait (branch_done[6]);
   endtask

@@ -77,6 +77,7 @@ package selenge_tb_pkg;
   // Output blocks
   // --------------------------------------------------------------------------
   localparam int SYMBOLS_PER_BEAT  = 8;
+  localparam int BEATS_PER_SEGMENT = 256 / SYMBOLS_PER_BEAT;
   localparam int SYMBOLS_PER_BLOCK = 4096;
   localparam int BEATS_PER_BLOCK   = SYMBOLS_PER_BLOCK / SYMBOLS_PER_BEAT;
 

@@ -50,6 +50,13 @@ module stream_driver
   int burst_left;
   int coincide_percent;
 
+  // Starvation: the input stops before each of a few beats of every segment
+  int starve_offset;
+  int starve_count;
+  int starve_length;
+  int starve_left;
+  int starved_beat;
+
   initial begin
     smp_valid         = 1'b0;
     smp_data          = '0;
@@ -72,6 +79,11 @@ module stream_driver
     burst_maximum     = 0;
     burst_left        = 0;
     coincide_percent  = 50;
+    starve_offset     = -1;
+    starve_count      = 0;
+    starve_length     = 0;
+    starve_left       = 0;
+    starved_beat      = -1;
   end
 
   always @(negedge clk) begin
@@ -130,6 +142,16 @@ module stream_driver
       burst_left = $urandom_range(burst_maximum);
       gap = 1'b1;
     end
+    if (starve_left > 0) begin
+      starve_left = starve_left - 1;
+      gap = 1'b1;
+    end else if (starve_length > 0 && next_beat % BEATS_PER_SEGMENT >= starve_offset
+                 && next_beat % BEATS_PER_SEGMENT < starve_offset + starve_count
+                 && next_beat != starved_beat) begin
+      starved_beat = next_beat;
+      starve_left  = starve_length - 1;
+      gap = 1'b1;
+    end
     return gap;
   endfunction
 
@@ -142,6 +164,14 @@ module stream_driver
     burst_percent = burst_chance;
     burst_maximum = burst_longest;
     burst_left    = 0;
+  endtask
+
+  // Count or length 0 turns starvation off
+  task automatic set_starvation(input int offset, input int count, input int length);
+    starve_offset = offset;
+    starve_count  = count;
+    starve_length = length;
+    starve_left   = 0;
   endtask
 
   // --------------------------------------------------------------------------
@@ -214,7 +244,9 @@ module stream_driver
   // Updates placed at beat b go after beat b-1 is accepted and no later than
   // the cycle that accepts beat b. All but the last of them take gap cycles,
   // and the last one shares the accepting cycle when coincide_percent allows.
-  task automatic run_until(input int stop_event);
+  // A stop beat before the control event ends the loop there, with the
+  // updates placed at the stop beat still pending.
+  task automatic run_until(input int stop_event, input int stop_beat = -1);
     int target;
     int pending;
     int position;
@@ -223,6 +255,12 @@ module stream_driver
       target = field(stop_event, FIELD_BEAT);
     end else begin
       target = next_beat;
+    end
+    if (stop_beat >= 0 && stop_beat < target) begin
+      target = stop_beat;
+      while (stop_event > next_event && field(stop_event - 1, FIELD_BEAT) >= target) begin
+        stop_event = stop_event - 1;
+      end
     end
 
     forever begin
