@@ -58,9 +58,10 @@ $(TOP_DIGESTS)/synth.sha256: | tile-abstract
 # Scan shift and X-propagation checks
 # ----------------------------------------------------------------------------
 
-# The signed databases: the tile after its drive-swap ECO, the top as routed.
+# The signed databases: the tile after its drive-swap ECO, the top after its
+# repair ECO.
 SIGNED_TILE_ODB := $(TILE_ECO_RESULTS)/6_final.odb
-SIGNED_TOP_ODB  := $(TOP_RESULTS)/6_final.odb
+SIGNED_TOP_ODB  := $(TOP_ECO_RESULTS)/6_final.odb
 
 # SCAN_STAGE = 3_3_place_gp or 4_cts checks an earlier stage of both levels.
 SCAN_STAGE  ?= 6_final
@@ -148,7 +149,7 @@ OWN_CHECKS         := scan-check xprop-check flat-sta targets
 
 signoff:
 	$(MAKE) --no-print-directory tile-views
-	$(MAKE) --no-print-directory top-final TOP_TILE_VIEWS=$(SIGNOFF_TILE_VIEWS)
+	$(MAKE) --no-print-directory top-eco TOP_TILE_VIEWS=$(SIGNOFF_TILE_VIEWS)
 	@status=0; \
 	for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml || status=1; \

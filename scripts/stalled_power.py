@@ -25,11 +25,15 @@ LIMIT_PCT         = 18.0
 FLOW_HOME         = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 PLATFORM          = os.path.join(FLOW_HOME, "platforms", "asap7")
 RESULTS           = {
-    "selenge_tile": "build/selenge_tile/results/asap7/selenge_tile/base",
-    "selenge_top":  "build/selenge_top/results/asap7/selenge_top/base",
+    "selenge_tile": "build/selenge_tile/results/asap7/selenge_tile",
+    "selenge_top":  "build/selenge_top/results/asap7/selenge_top",
 }
 DATABASES         = {"final": "6_final.odb", "cts": "4_cts.odb", "placed": "3_3_place_gp.odb"}
 PARASITICS        = {"final": "6_final.spef", "cts": None, "placed": None}
+
+# The signed final databases are each level's ECO variant; earlier stages are
+# in each level's base variant.
+VARIANTS          = {"final": "eco", "cts": "base", "placed": "base"}
 SRAM_LIBERTY      = os.path.join(PLATFORM, "lib", "NLDM", "fakeregfile_128x64.lib")
 PHYSICAL_CELL     = re.compile(r"^\s*(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+\s+\S+\s*\(\s*\)\s*;\s*$", re.M)
 
@@ -320,14 +324,15 @@ def measure(arguments, folder, extra):
     stages = {"selenge_tile": arguments.tile_stage or arguments.stage,
               "selenge_top":  arguments.top_stage or arguments.stage}
     for level, results in RESULTS.items():
-        database = os.path.join(ROOT, results, DATABASES[stages[level]])
+        folder_of_stage = os.path.join(ROOT, results, VARIANTS[stages[level]])
+        database = os.path.join(folder_of_stage, DATABASES[stages[level]])
         if not os.path.isfile(database):
             raise Unmeasured("no database %s" % database)
         netlists[level] = os.path.join(netlist_folder, level + ".v")
         write_netlist(database, netlists[level], netlist_folder)
         parasitics[level] = None
         if PARASITICS[stages[level]]:
-            parasitics[level] = os.path.join(ROOT, results, PARASITICS[stages[level]])
+            parasitics[level] = os.path.join(folder_of_stage, PARASITICS[stages[level]])
             if not os.path.isfile(parasitics[level]):
                 raise Unmeasured("no parasitics %s" % parasitics[level])
 

@@ -1,5 +1,5 @@
 # ==============================================================================
-# eco_repair.tcl : electrical and hold repair with incremental routing
+# eco_repair.tcl : electrical, setup and hold repair on a routed block
 # ==============================================================================
 
 set out_dir $::env(ECO_RESULTS_DIR)
@@ -46,8 +46,8 @@ report_worst_slack -min
 # ------------------------------------------------------------------------------
 # Net connections before the repair
 # ------------------------------------------------------------------------------
-# A net whose pins change or move is rerouted. Each net is summarized by its
-# pins and their instances' locations.
+# A net whose pins change or move gets a new guide. Each net is summarized by
+# its pins and their instances' locations.
 proc net_pins {block} {
   set pins [dict create]
   foreach net [$block getNets] {
@@ -73,31 +73,53 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+
+# Setup repair keeps 10 ps for the detours of the rerouted nets.
+set setup_margin 10
+repair_timing -setup -setup_margin $setup_margin
+
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+report_worst_slack -max
+report_worst_slack -min
 
 detailed_placement
 check_placement -verbose
 
 # ------------------------------------------------------------------------------
-# Reroute of the changed nets
+# Reroute
 # ------------------------------------------------------------------------------
-# The detailed router still visits every tile of the block in its first
-# iteration: on the tile (45,000 cells) one buffer cost 10 minutes there.
 set pins_after [net_pins $block]
-set rerouted 0
+set changed 0
 dict for {name items} $pins_after {
   if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $items} {
     continue
   }
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr rerouted
+  incr changed
 }
-utl::report "ECO: $rerouted nets changed and are rerouted."
+utl::report "ECO: $changed nets changed and get new guides."
 
 global_route -end_incremental
+
+# Every guided signal wire is destroyed and routed again. An incremental
+# detailed route of only the changed nets stopped in its third pass with
+# DRT-1231 on the scan-enable pin of an unchanged flop beside a new hold
+# buffer; a full route computes every pin's access again.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [llength [$net getGuides]] == 0} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+utl::report "ECO: $destroyed signal nets are routed again."
+
+# The full route is most of the stage's time, so it takes 12 threads.
+set_thread_count 12
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
   -output_maze $out_dir/eco_maze.log -verbose 1
 
