@@ -40,9 +40,10 @@ while [ $# -gt 0 ]; do
   esac
 done
 
+# The final databases are each level's ECO variant, the signed ones.
 case $stage in
-  final) database=6_final.odb;     clocks=propagated ;;
-  place) database=3_3_place_gp.odb; clocks=ideal      ;;
+  final) database=eco/6_final.odb;       clocks=propagated ;;
+  place) database=base/3_3_place_gp.odb; clocks=ideal      ;;
   *) echo "flat_sta.sh: unknown stage $stage"; echo "FLAT TIMING FAIL"; exit 2 ;;
 esac
 
@@ -50,8 +51,8 @@ work=build/flatsta/$stage
 out=${out:-$work}
 mkdir -p "$work" "$out"
 
-top_odb=${top_odb:-build/selenge_top/results/asap7/selenge_top/base/$database}
-tile_odb=${tile_odb:-build/selenge_tile/results/asap7/selenge_tile/base/$database}
+top_odb=${top_odb:-build/selenge_top/results/asap7/selenge_top/$database}
+tile_odb=${tile_odb:-build/selenge_tile/results/asap7/selenge_tile/$database}
 
 give_up() {
   echo "flat_sta.sh: $1"
