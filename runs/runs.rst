@@ -39,6 +39,10 @@ Run    Level         Stage                      WNS (ps)      TNS (ns)   Hold   
                      channel blockages
 15     selenge_top   detailed route, no stage   -137.0        -3.54      -51.2     0         0          not kept     top_route_attempt.rst
                      repair since the tree
+16     selenge_top   ECO: repair and full       +5.2          0          -18.5     0         0          10,658       top_eco.rst
+                     reroute
+17     selenge_top   closure fixes, stopped     not run       not run    not run   0         1,870      not kept     top_eco.rst
+                     (DRT-1231)
 =====  ============  =========================  ============  =========  ========  ========  =========  ===========  ==================================
 
 Up to run 8, timing is at global placement with ideal clocks, and the
@@ -50,4 +54,6 @@ the routed tile's views; run 11's timing uses placement parasitics, run 12's
 global-route parasitics, and run 13's DRC count is the router's markers when
 it was stopped. Run 14's hold repair was stopped before it finished, so it
 left no routed database. Run 15 is the first routed top, with extracted
-parasitics, before its ECO.
+parasitics, before its ECO. Run 16 is the signed top, its timing from the
+extracted database; run 17's DRC count is the router's markers after its
+second pass, where it stopped.

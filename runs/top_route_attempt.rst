@@ -15,8 +15,8 @@ commit 4200018, die 386.640 x 305.100 um). Scratch runs on the placed tile's
 abstract came first and decided the clock-tree, pin and global-route
 settings; the official run (runs 11 to 13 of ``runs/runs.rst``, rerun as run
 14) reached detailed routing, where the machine ran out of memory. Run 15
-is the first routed top; its ECO and the top's complete sign-off run have
-not been made.
+is the first routed top; its ECO (run 16) is recorded in
+``runs/top_eco.rst``.
 
 2. Scratch runs
 ===============
@@ -125,19 +125,12 @@ flow's routed timing of the functional mode, with extracted parasitics:
     FINAL func electrical violations 220
 
 These misses are the repair that the skipped stage leaves to the ECO stage
-(``make top-eco``), which has not run.
+(``make top-eco``, run 16).
 
 6. Open
 =======
 
-The routed-top ECO, the flat timing on both final databases and the
-complete sign-off run of the top have not run. The sign-off checks that
-need no layout ran on the top's database after its tree (size, structure,
-crossings, equiv, rtl): structure, crossings and equiv pass; size fails
-(60,350 logic cells against at most 48,000) and rtl fails (771 of 12,099
-registers differ and 10 tile inputs, fd_lane among them; most are the
-feeder streams' window, request and pointer registers, with 389 RTL
-registers and 233 netlist registers unpaired). Its cause is not analysed
-yet; the tile's rtl failure comes from register names that synthesis
-changes, and this one may too. Detailed routing needs about 20 GB of memory
-at the top.
+The ECO (``make top-eco``), the complete sign-off run of the top and flat
+timing on both final databases followed as runs 16 and 17; their record
+is ``runs/top_eco.rst``. Detailed routing needs about 20 GB of memory at
+the top.
