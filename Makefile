@@ -51,6 +51,10 @@ coverage:
 include flow/tile/tile.mk
 include flow/top/top.mk
 
+# The top's flow calls the flow's Makefile from the project's root, where it
+# reads FLOW_HOME only from the environment.
+export FLOW_HOME
+
 # The top's synthesis reads the placed tile's views.
 $(TOP_DIGESTS)/synth.sha256: | tile-abstract
 
