@@ -2,7 +2,8 @@
 # eco_repair.tcl : electrical, setup and hold repair on the routed top
 # ==============================================================================
 
-set out_dir $::env(ECO_RESULTS_DIR)
+set out_dir    $::env(ECO_RESULTS_DIR)
+set script_dir [file dirname [file normalize [info script]]]
 file mkdir $out_dir
 
 # ------------------------------------------------------------------------------
@@ -161,22 +162,21 @@ report_worst_slack -min
 # The repaired database with its new guides, for analysis of the estimates
 write_db $out_dir/6_0_repaired.odb
 
-# Every guided signal wire is destroyed and routed again. An incremental
-# detailed route of only the changed nets stopped in its third pass with
-# DRT-1231 on the scan-enable pin of an unchanged flop beside a new hold
-# buffer; a full route computes every pin's access again. The clock nets keep
-# their wires, and with them the skew that the repair above was timed on.
-set pins_final [net_pins $block]
+# ------------------------------------------------------------------------------
+# Full route
+# ------------------------------------------------------------------------------
+# Every signal wire is destroyed, the clock tree's too, and the whole top is
+# routed again from a new global route. An incremental detailed route of only
+# the changed nets stopped in its third pass with DRT-1231 on the scan-enable
+# pin of an unchanged flop beside a new hold buffer. A full detailed route on
+# the incremental global route's guides stalled near 1,200 violations in runs
+# 23 and 24; in run 26e, two thirds of the 2,815 markers after its third pass
+# lay in one 25 um square of the feeder below register file g_bank[4]. The
+# incremental global route runs none of the congestion iterations with which
+# the flow's global route clears its overflow.
 set destroyed 0
-set kept 0
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [llength [$net getGuides]] == 0} {
-    continue
-  }
-  set name [$net getName]
-  if {[$net getSigType] eq "CLOCK" && [dict exists $pins_before $name]
-      && [dict get $pins_before $name] eq [dict get $pins_final $name]} {
-    incr kept
+  if {[$net isSpecial]} {
     continue
   }
   set wire [$net getWire]
@@ -185,12 +185,19 @@ foreach net [$block getNets] {
     incr destroyed
   }
 }
-utl::report "ECO: $destroyed signal nets are routed again, $kept clock nets keep their wires."
+utl::report "ECO: $destroyed nets are routed again."
 
-# The full route is most of the stage's time, so it takes 12 threads.
+# Global route with the flow's layer capacities and congestion iterations
+source $script_dir/grt_pre.tcl
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt \
+  {*}$::env(GLOBAL_ROUTE_ARGS)
+
+# The full route is most of the stage's time, so it takes 12 threads. Its
+# markers are written after every pass.
 set_thread_count 12
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-  -output_maze $out_dir/eco_maze.log -verbose 1
+  -output_maze $out_dir/eco_maze.log -drc_report_iter_step 1 -verbose 1
 
 # ------------------------------------------------------------------------------
 # Fill and supplies

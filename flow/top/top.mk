@@ -151,8 +151,8 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_DIGESTS)/final.sha256
 	$(TOP_FLOW) do-gds
 
 # ECO on the routed top: design, setup and hold repair with the signed-off
-# parasitics and design repair again on the new cells, a detailed route of
-# every signal net but the clock tree's, then the final report, routed timing
+# parasitics and design repair again on the new cells, a global and a
+# detailed route of every signal net, then the final report, routed timing
 # and GDS again, in the variant eco beside base. The 20% slew and 10 ps hold
 # margins cover the change from the estimates to the full route.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/selenge_top/eco
