@@ -61,6 +61,11 @@ Run    Level         Stage                      WNS (ps)      TNS (ns)   Hold   
                      global route, 100 passes
 26     selenge_top   detailed route, register   -412.3        -2.57      -53.1     0         0          10,606       top_closure.rst
                      files on their own tree
+26e    selenge_top   ECO on run 26, clock       not run       not run    not run   not kept  2,815      not kept     top_eco_route.rst
+                     wires rerouted, stopped
+27     selenge_top   detailed route, new grid   -44.0         -0.61      -69.4     0         0          10,625       top_eco_route.rst
+27e    selenge_top   ECO, full global and       -75.5         -1.36      -5.7      0         0          10,934       top_eco_route.rst
+                     detailed route
 =====  ============  =========================  ============  =========  ========  ========  =========  ===========  ==================================
 
 Up to run 8, timing is at global placement with ideal clocks, and the
@@ -81,4 +86,7 @@ router's markers after its eighth pass, where it was stopped. Run 24's DRC
 count is the router's markers after its tenth pass, where it was stopped;
 run 25 matched run 22 through the clock tree and was stopped in detailed
 routing; run 26 is the routed top on the frozen RTL with the register file
-clock fix, before any ECO, with extracted parasitics.
+clock fix, before any ECO, with extracted parasitics. Run 26e's DRC count is
+the router's markers after its third pass, where it was stopped. Run 27 is
+the top rebuilt from the floorplan on the new grid, before its ECO, and run
+27e its ECO (``make top-eco``), both with extracted parasitics.

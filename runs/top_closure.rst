@@ -188,6 +188,9 @@ worse than run 22's was not analysed.
 7. Not run
 ==========
 
+The items below stood when this record was written; runs 26e to 27e
+(``runs/top_eco_route.rst``) took them up.
+
 - Runs 23 and 24's routes were stopped, so no ECO database of the frozen
   RTL exists; the stalled route's marker places are unknown.
 - Run 26 had no ECO, so its hold, slew and setup misses stand as routed.

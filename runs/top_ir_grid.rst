@@ -7,11 +7,13 @@ Run record: the top's static IR drop and a grid that meets it
 =====================================================================
 
 This record is an analysis of run 22's routed database, not a flow run. The
-grid of section 2 is not yet in ``flow/top/pdn.tcl``: run 26 was built on
-the grid of run 22, and the next top rebuild from the floorplan is the first
-to take it. Sign-off's own ir check on run 22 read 5.38% on VDD and 7.04% on
-VSS (``runs/top_closure.rst``); the analysis below reads 5.31% and 6.77% for
-the same grid.
+grid of section 2 is in ``flow/top/pdn.tcl`` from run 27 on, which was
+rebuilt from the floorplan on it. Sign-off's own ir check on run 22 read
+5.38% on VDD and 7.04% on VSS (``runs/top_closure.rst``); the analysis below
+reads 5.31% and 6.77% for the same grid. On run 27's routed database before
+its ECO, ``signoff run --only ir,drc -D top_variant=base`` read 1.46% on VDD
+and 1.91% on VSS, against the 1.49% and 1.89% of section 3
+(``runs/top_eco_route.rst``).
 
 1. Cause
 ========
@@ -136,9 +138,8 @@ The analysis leaves out each tile's internal drop (0.39% at its own
 sign-off), the workload's own distribution of power, dynamic drop and current
 density. The solver draws each tile's current at the middle of each of its
 M6 supply pins. The grid was rebuilt on a routed database without
-rerouting, so its effect on routing was not measured by a route, and the
-deck was not run on the full GDS. The feed points in signoff/selenge_top.toml
-lie on the old M9 straps and must be generated again from the rebuilt top.
+rerouting; its route and its rules are judged on run 27 instead
+(``runs/top_eco_route.rst``).
 
 5. Grid commands
 ================
