@@ -88,15 +88,20 @@ xprop-check:
 # ----------------------------------------------------------------------------
 
 # Every mode at the slow and fast corners on the final databases, then the
-# negative cases, which must fail.
+# negative cases, which must fail. The negative cases run even when timing
+# fails, and the target fails if either does.
 flat-sta:
-	bash scripts/flat_sta.sh --stage final --tile-odb $(SIGNED_TILE_ODB) --top-odb $(SIGNED_TOP_ODB)
-	bash tests/flat_sta/negative.sh final
+	timing=0; negative=0; \
+	bash scripts/flat_sta.sh --stage final --tile-odb $(SIGNED_TILE_ODB) --top-odb $(SIGNED_TOP_ODB) || timing=1; \
+	bash tests/flat_sta/negative.sh final || negative=1; \
+	[ $$timing -eq 0 ] && [ $$negative -eq 0 ]
 
 # The same on the placed databases, on placement estimates with ideal clocks.
 flat-sta-place:
-	bash scripts/flat_sta.sh --stage place
-	bash tests/flat_sta/negative.sh place
+	timing=0; negative=0; \
+	bash scripts/flat_sta.sh --stage place || timing=1; \
+	bash tests/flat_sta/negative.sh place || negative=1; \
+	[ $$timing -eq 0 ] && [ $$negative -eq 0 ]
 
 # ----------------------------------------------------------------------------
 # Targets that sign-off does not measure

@@ -69,6 +69,28 @@ for {set tile 0} {$tile < $tile_count} {incr tile} {
 figure leaf_cells [llength [get_cells -hierarchical -quiet -filter "is_hierarchical == 0" *]]
 
 # ------------------------------------------------------------------------------
+# Partitions
+# ------------------------------------------------------------------------------
+# Paths and registers are named by their partition: top or a tile copy.
+set tiles {}
+foreach instance [get_cells -quiet -filter "ref_name == $tile_module" *] {
+  lappend tiles [get_full_name $instance]
+}
+set tiles [lsort -dictionary $tiles]
+figure tile_copies [llength $tiles]
+if {[llength $tiles] != $tile_count} {
+  fail "[llength $tiles] instances of $tile_module, not $tile_count"
+}
+
+proc region {pin} {
+  set name [get_full_name $pin]
+  foreach tile $::tiles {
+    if {[string first $tile/ $name] == 0} { return $tile }
+  }
+  return top
+}
+
+# ------------------------------------------------------------------------------
 # Parasitics
 # ------------------------------------------------------------------------------
 # A SPEF node named like net:index whose net shares its name with a tie cell
@@ -158,6 +180,41 @@ if {[llength $missing]} {
 }
 
 # ------------------------------------------------------------------------------
+# Clock gates held open
+# ------------------------------------------------------------------------------
+# OpenSTA drops the rising CLK to GCLK arc of an ICG whose SE or ENA is held
+# at 1, which leaves every register behind the gate unclocked (scan shift
+# holds SE at 1). Such a gate passes its clock whatever ENA is, so its SE is
+# made a don't-care: no clock arc is dropped, and ENA's gating checks join.
+# The SDCs take their mean clock arrival right after their case analysis, so
+# each gate is opened as soon as a case analysis holds its SE at 1. Message
+# 1521 would name each of these pins as differing from the propagated 1; the
+# SDCs set case analysis on ports only, where it can't.
+set gate_test_pins   {}
+set gate_enable_pins {}
+foreach gate [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*" *] {
+  foreach pin [get_pins -of_objects $gate] {
+    switch [get_property $pin lib_pin_name] {
+      SE  { lappend gate_test_pins $pin }
+      ENA { lappend gate_enable_pins $pin }
+    }
+  }
+}
+
+set held_test {}
+proc open_held_gates {args} {
+  set held {}
+  foreach pin $::gate_test_pins {
+    if {[sta::pin_sim_logic_value $pin] eq "1"} { lappend held $pin }
+  }
+  if {[llength $held]} {
+    sta::suppress_msg_id 1521
+    set_logic_dc $held
+    lappend ::held_test {*}$held
+  }
+}
+
+# ------------------------------------------------------------------------------
 # Constraints
 # ------------------------------------------------------------------------------
 # The committed SDCs are read from the project's root in the mode named. With
@@ -168,12 +225,51 @@ if {$propagated} {
   set ::clock_tree_built 1
 }
 
+# The top's own sign-off reads these SDCs with each tile and register file
+# as a macro, and its mean arrival leaves macro clock pins out. While the
+# SDCs are read here, the wire into each clock pin of a register inside a
+# tile or of a register file is disabled, so that the port budgets count
+# from the mean over the top's own registers alone. The wires are enabled
+# again before anything is timed.
+set memories [dict create]
+foreach instance [get_cells -hierarchical -quiet -filter "is_memory == 1" *] {
+  dict set memories [get_full_name $instance] 1
+}
+
+set own_clock_pins [dict create]
+set macro_clock_pins 0
+set macro_clock_wires {}
+foreach pin [all_registers -clock_pins] {
+  set name     [get_full_name $pin]
+  set instance [string range $name 0 [expr {[string last / $name] - 1}]]
+  if {[region $pin] eq "top" && ![dict exists $memories $instance]} {
+    dict set own_clock_pins $name 1
+  } else {
+    incr macro_clock_pins
+    lappend macro_clock_wires {*}[get_timing_edges -to $pin]
+  }
+}
+figure top_register_clock_pins   [dict size $own_clock_pins]
+figure macro_register_clock_pins $macro_clock_pins
+figure register_file_instances   [dict size $memories]
+
+if {[llength $macro_clock_wires]} {
+  set_disable_timing $macro_clock_wires
+}
+
 set here [pwd]
 cd $root
+trace add execution set_case_analysis leave open_held_gates
 foreach sdc $::env(FLAT_SDC) {
   source $sdc
 }
+trace remove execution set_case_analysis leave open_held_gates
 cd $here
+open_held_gates
+
+if {[llength $macro_clock_wires]} {
+  unset_disable_timing $macro_clock_wires
+}
 
 if {$propagated} {
   set_propagated_clock [all_clocks]
@@ -182,26 +278,53 @@ foreach name [array names ::clock_arrival::chosen] {
   note "port budgets of [lindex [split $name ,] 0] count from [lindex [split $name ,] 1]"
 }
 
-# OpenSTA drops the rising CLK to GCLK arc of an ICG whose SE or ENA is held
-# at 1, which leaves every register behind the gate unclocked (scan shift
-# holds SE at 1). Such a gate passes its clock whatever ENA is, so its SE is
-# made a don't-care here: no clock arc is dropped, and ENA's gating checks
-# join. Message 1521 would name each of these pins as differing from the
-# propagated 1; the SDCs set case analysis on ports only, where it can't.
-set held_test {}
-set held_enable {}
-foreach gate [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*" *] {
-  foreach pin [get_pins -of_objects $gate] {
-    if {[sta::pin_sim_logic_value $pin] ne "1"} continue
-    switch [get_property $pin lib_pin_name] {
-      SE  { lappend held_test $pin }
-      ENA { lappend held_enable [get_full_name $pin] }
-    }
+# Port budget references as read: each must be a clock pin of the top's own
+# registers.
+write_sdc -no_timestamp $out_dir/constraints.sdc
+set references [dict create]
+set unparsed   {}
+set report [open $out_dir/constraints.sdc]
+while {[gets $report line] >= 0} {
+  if {[string first -reference_pin $line] < 0} continue
+  if {![regexp {^set_(?:input|output)_delay .* -reference_pin \[get_pins \{([^\}]+)\}\] \[get_ports \{([^\}]+)\}\]$} \
+          $line -> name port]} {
+    lappend unparsed $line
+    continue
+  }
+  dict set references $name $port 1
+}
+close $report
+
+set budgets 0
+dict for {name ports} $references {
+  set count [dict size $ports]
+  incr budgets $count
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    fail "port budgets of $count ports count from $name, which names no pin"
+    continue
+  }
+  set full [get_full_name $pin]
+  if {[dict exists $own_clock_pins $full]} continue
+  if {[region $pin] ne "top"} {
+    fail "port budgets of $count ports count from $full, inside [region $pin], not from the top's own registers"
+  } else {
+    fail "port budgets of $count ports count from $full, not a clock pin of the top's own registers"
   }
 }
-if {[llength $held_test]} {
-  sta::suppress_msg_id 1521
-  set_logic_dc $held_test
+figure port_budget_reference_pins [dict size $references]
+figure port_budgets_with_reference $budgets
+if {[llength $unparsed]} {
+  fail "[llength $unparsed] reference pins in constraints.sdc not parsed, first: [lindex $unparsed 0]"
+}
+if {$propagated && ![dict size $references]} {
+  fail "no port budget counts from a register of the built tree"
+}
+
+# Clock gates with ENA held at 1, which OpenSTA leaves closed
+set held_enable {}
+foreach pin $gate_enable_pins {
+  if {[sta::pin_sim_logic_value $pin] eq "1"} { lappend held_enable [get_full_name $pin] }
 }
 figure clock_gates_held_open_by_test_enable [llength $held_test]
 if {[llength $held_enable]} {
@@ -215,13 +338,6 @@ sta::set_gated_clk_checks_enabled 1
 # ------------------------------------------------------------------------------
 # Slack
 # ------------------------------------------------------------------------------
-# Paths are named by the partition of each end: top or u_tile_N.
-proc region {pin} {
-  set name [get_full_name $pin]
-  if {[regexp {^(u_tile_\d+)/} $name -> tile]} { return $tile }
-  return top
-}
-
 set setup_wns [sta::worst_slack -max]
 set setup_tns [sta::total_negative_slack -max]
 set hold_wns  [sta::worst_slack -min]
@@ -326,10 +442,7 @@ proc rising_arrival {pin min_max} {
   return [sta::time_sta_ui [$path arrival]]
 }
 
-set groups [list top]
-for {set tile 0} {$tile < $tile_count} {incr tile} {
-  lappend groups u_tile_$tile
-}
+set groups [list top {*}$tiles]
 foreach group $groups {
   set late($group)  {}
   set early($group) {}

@@ -37,20 +37,29 @@ failed=0
 expect_failure missing_database "missing input build/flatsta/absent.odb" \
   --tile-odb build/flatsta/absent.odb > "$out/missing_database.txt" || failed=$((failed + 1))
 
-# One tile copy without its SPEF, and clk cut to 378 ps of setup
+# One tile copy without its SPEF, clk cut to 378 ps of setup, and the sample
+# budgets counted from a register inside a tile
 expect_failure missing_spef "drivers without full parasitics, first: u_tile_3/" \
   --skip-spef u_tile_3 > "$out/missing_spef.txt" &
 missing_spef=$!
 expect_failure short_clock "setup slack -[0-9]" \
   --extra-sdc tests/flat_sta/short_clock.sdc > "$out/short_clock.txt" &
 short_clock=$!
+expect_failure tile_reference "port budgets of [0-9]+ ports count from u_tile_[0-9]+/.*, inside u_tile_[0-9]+," \
+  --extra-sdc tests/flat_sta/tile_reference.sdc > "$out/tile_reference.txt" &
+tile_reference=$!
 
 wait $missing_spef     || failed=$((failed + 1))
 wait $short_clock      || failed=$((failed + 1))
+wait $tile_reference   || failed=$((failed + 1))
 
 # ------------------------------------------------------------------------------
 # Result
 # ------------------------------------------------------------------------------
-cat "$out/missing_database.txt" "$out/missing_spef.txt" "$out/short_clock.txt"
-echo "negative flat timing: $((3 - failed)) of 3 cases fail as they should"
+cases="missing_database missing_spef short_clock tile_reference"
+for name in $cases; do
+  cat "$out/$name.txt"
+done
+count=$(echo $cases | wc -w)
+echo "negative flat timing: $((count - failed)) of $count cases fail as they should"
 [ $failed -eq 0 ]
