@@ -53,10 +53,25 @@ proc inst_center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+proc distance {point other} {
+  return [expr {abs([lindex $point 0] - [lindex $other 0]) + abs([lindex $point 1] - [lindex $other 1])}]
+}
+
+proc centre {flops} {
+  set x 0
+  set y 0
+  foreach flop $flops {
+    incr x [lindex $flop 1]
+    incr y [lindex $flop 2]
+  }
+  return [list [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}]]
+}
+
 # Boustrophedon order of one column of flops: bands across the column, each
-# band walked in the opposite direction to the one before. The band depth
-# gives each band about as much width as its flops need.
-proc serpentine {flops across depth ascending} {
+# band walked in the opposite direction to the one before, the first one
+# forward or back. The band depth gives each band about as much width as its
+# flops need.
+proc serpentine {flops across depth ascending forward} {
   if {[llength $flops] < 2} {
     return $flops
   }
@@ -73,7 +88,6 @@ proc serpentine {flops across depth ascending} {
     dict lappend bands $index $flop
   }
   set order {}
-  set forward 1
   foreach index [lsort -integer [dict keys $bands]] {
     set sorted [lsort -integer -index $across [dict get $bands $index]]
     if {!$forward} {
@@ -85,11 +99,114 @@ proc serpentine {flops across depth ascending} {
   return $order
 }
 
+# Strips of the given sizes, taken in order along axis. A gating group stays
+# whole unless it holds more than limit flops, which no chain can take; such
+# a group is shared out flop by flop. A group that does not fit in the room
+# left waits for the next strip while units from within its own span fill the
+# room, and it is cut only when none fits, because the lengths must match.
+proc share_strips {flops sizes axis limit} {
+  set groups [dict create]
+  foreach flop $flops {
+    dict lappend groups [lindex $flop 3] $flop
+  }
+  set units {}
+  dict for {group members} $groups {
+    if {[llength $members] > $limit} {
+      foreach flop $members {
+        lappend units [list [lindex $flop $axis] [list $flop]]
+      }
+    } else {
+      lappend units [list [lindex [centre $members] [expr {$axis - 1}]] $members]
+    }
+  }
+  set queue [lsort -integer -index 0 $units]
+
+  set strips {}
+  foreach size [lrange $sizes 0 end-1] {
+    set room    $size
+    set strip   {}
+    set waiting {}
+    set horizon {}
+    set index   0
+    while {$room > 0 && $index < [llength $queue]} {
+      lassign [lindex $queue $index] position members
+      if {$horizon ne "" && $position > $horizon} {
+        break
+      }
+      incr index
+      if {[llength $members] <= $room} {
+        lappend strip {*}$members
+        incr room -[llength $members]
+      } else {
+        if {$horizon eq ""} {
+          set horizon [tcl::mathfunc::max {*}[lmap flop $members {lindex $flop $axis}]]
+        }
+        lappend waiting [list $position $members]
+      }
+    }
+    set queue [concat $waiting [lrange $queue $index end]]
+
+    # Cut the first waiting group
+    if {$room > 0} {
+      if {[llength $queue] == 0} {
+        utl::error FLW 932 "Scan flops ran out before the strips were full."
+      }
+      set members [lsort -integer -index $axis [lindex $queue 0 1]]
+      lappend strip {*}[lrange $members 0 [expr {$room - 1}]]
+      set rest [lrange $members $room end]
+      set queue [lreplace $queue 0 0 [list [lindex [centre $rest] [expr {$axis - 1}]] $rest]]
+    }
+    lappend strips $strip
+  }
+  set strip {}
+  foreach unit $queue {
+    lappend strip {*}[lindex $unit 1]
+  }
+  lappend strips $strip
+  return $strips
+}
+
+# The flop nearest a port among the candidates, or none when a flop of the
+# strip lies nearer. Flops already taken count for neither.
+proc port_end {strip_flops candidates taken point} {
+  set best          {}
+  set best_distance {}
+  foreach flop $strip_flops {
+    if {$flop ni $taken} {
+      set flop_distance [distance [lrange $flop 1 2] $point]
+      if {$best_distance eq "" || $flop_distance < $best_distance} {
+        set best_distance $flop_distance
+      }
+    }
+  }
+  foreach flop $candidates {
+    if {$flop ni $taken} {
+      set flop_distance [distance [lrange $flop 1 2] $point]
+      if {$best_distance eq "" || $flop_distance <= $best_distance} {
+        set best          $flop
+        set best_distance $flop_distance
+      }
+    }
+  }
+  return $best
+}
+
+proc excluded {inst patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # ------------------------------------------------------------------------------
 # Scan flops by clock
 # ------------------------------------------------------------------------------
 # Every register with a scan input goes on a chain of the clock that reaches
-# its clock pin through the clock network, gates and buffers included.
+# its clock pin through the clock network, gates and buffers included. The
+# net on its clock pin names its gating group: one clock gate's output, or the
+# clock root for the ungated registers.
 set chain_clocks {}
 foreach {clock in_port out_port} $chain_words {
   if {$clock ni $chain_clocks} {
@@ -117,8 +234,10 @@ foreach clock_pin [all_registers -clock_pins] {
   if {[llength $matches] > 1} {
     incr ambiguous
   }
+  set clock_net [$iterm getNet]
+  set group [expr {$clock_net eq "NULL" ? "" : [$clock_net getName]}]
   lassign [inst_center $inst] x y
-  dict lappend flops_by_clock [lindex $matches 0] [list $inst $x $y]
+  dict lappend flops_by_clock [lindex $matches 0] [list $inst $x $y $group]
 }
 if {$ambiguous > 0} {
   utl::warn FLW 925 "$ambiguous scan flops are reached by more than one chained clock; each went to the first."
@@ -127,10 +246,12 @@ if {$ambiguous > 0} {
 # ------------------------------------------------------------------------------
 # Chain order
 # ------------------------------------------------------------------------------
-# The chains of one clock share its flops in strips of equal count, taken
-# across the edge that holds their ports, in the order of their scan-in
-# ports. Each strip is walked away from the edge in its near half and back in
-# its far half, so that both ends of a chain lie next to its ports.
+# The chains of one clock share its flops in strips of equal count, in the
+# order of their scan-in ports. Each strip is walked away from the port edge
+# in the half farther from its scan-out port and back in the nearer half.
+# Inside each half the gating groups follow one another in location order of
+# their centres, and each group's own flops run in location order between
+# its neighbours, so that a chain changes clock branch only between groups.
 set die [$block getDieArea]
 set chain_order [dict create]
 
@@ -139,7 +260,8 @@ foreach clock $chain_clocks {
   set index 0
   foreach {chain_clock in_port out_port} $chain_words {
     if {$chain_clock eq $clock} {
-      lappend members [list $index $in_port $out_port {*}[port_center $block $in_port]]
+      lappend members [list $index $in_port $out_port \
+        {*}[port_center $block $in_port] {*}[port_center $block $out_port]]
     }
     incr index
   }
@@ -159,57 +281,187 @@ foreach clock $chain_clocks {
   if {$edge in {bottom top}} {
     set across 1
     set depth  2
-    set port_across 3
   } else {
     set across 2
     set depth  1
-    set port_across 4
   }
   set ascending [expr {$edge in {bottom left}}]
 
-  # Strips of equal count
-  set flops   [lsort -integer -index $across $flops]
-  set members [lsort -integer -index $port_across $members]
+  # Strips are cut across the longer side of the flops' area, because whole
+  # gating groups can be wider than a strip cut across the shorter side.
+  set extents {}
+  foreach axis {1 2} {
+    set values [lmap flop $flops {lindex $flop $axis}]
+    lappend extents [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+  }
+  set cut [expr {[lindex $extents 0] >= [lindex $extents 1] ? 1 : 2}]
+
+  # Strip sizes
+  set members [lsort -integer -index [expr {$cut + 2}] $members]
   set count   [llength $members]
   set total   [llength $flops]
-  set first   0
+  if {$total < $count} {
+    utl::error FLW 933 "$clock has $total scan flops for $count chains."
+  }
+  set limit   [expr {$total / $count}]
+  set sizes   {}
   for {set strip 0} {$strip < $count} {incr strip} {
-    set size [expr {$total / $count + ($strip < $total % $count ? 1 : 0)}]
-    set strip_flops [lrange $flops $first [expr {$first + $size - 1}]]
-    incr first $size
+    lappend sizes [expr {$total / $count + ($strip < $total % $count ? 1 : 0)}]
+  }
+  set group_sizes [dict create]
+  foreach flop $flops {
+    dict incr group_sizes [lindex $flop 3]
+  }
 
-    # Near half outward, far half back
-    set member [lindex $members $strip]
-    set half [expr {([llength $strip_flops] + 1) / 2}]
-    set lower [lrange $strip_flops 0 [expr {$half - 1}]]
-    set upper [lrange $strip_flops $half end]
-    set median [lindex $strip_flops [expr {$half - 1}] $across]
-    if {[lindex $member $port_across] <= $median} {
-      set outward $lower
-      set inward  $upper
-    } else {
-      set outward $upper
-      set inward  $lower
+  # Both port links carry a functional port budget, so each chain starts on
+  # the flop nearest its scan-in port and ends on the flop nearest its
+  # scan-out port, from its own strip or another, unless a flop of its strip
+  # is nearer. These flops come from a group too large for one chain, which
+  # is cut anyway, and none may be an excluded one. A chain of fewer than
+  # three flops keeps its own.
+  set strips [share_strips $flops $sizes $cut $limit]
+  set candidates {}
+  foreach flop $flops {
+    if {[dict get $group_sizes [lindex $flop 3]] > $limit && ![excluded [lindex $flop 0] $end_exclude]} {
+      lappend candidates $flop
     }
-    set order [concat \
-      [serpentine $outward $across $depth $ascending] \
-      [serpentine $inward $across $depth [expr {!$ascending}]]]
+  }
+  set heads {}
+  set tails {}
+  set taken {}
+  foreach member $members strip_flops $strips size $sizes {
+    set head {}
+    set tail {}
+    if {$size >= 3} {
+      set tail [port_end $strip_flops $candidates $taken [lrange $member 5 6]]
+      if {[llength $tail] > 0} {
+        lappend taken $tail
+      }
+      set head [port_end $strip_flops $candidates $taken [lrange $member 3 4]]
+      if {[llength $head] > 0} {
+        lappend taken $head
+      }
+    }
+    lappend heads $head
+    lappend tails $tail
+  }
+  if {[llength $taken] > 0} {
+    set remaining {}
+    foreach flop $flops {
+      if {$flop ni $taken} {
+        lappend remaining $flop
+      }
+    }
+    set sizes [lmap size $sizes head $heads tail $tails {
+      expr {$size - ([llength $head] > 0) - ([llength $tail] > 0)}
+    }]
+    set strips [share_strips $remaining $sizes $cut $limit]
+  }
+
+  foreach member $members strip_flops $strips head $heads tail $tails {
+    set in_point  [lrange $member 3 4]
+    set out_point [lrange $member 5 6]
+
+    # Halves: a group by its centre, a group too large for a chain by flop
+    set sorted [lsort -integer -index $across $strip_flops]
+    set median [lindex $sorted [expr {([llength $sorted] + 1) / 2 - 1}] $across]
+    set halves [dict create lower {} upper {}]
+    set pieces [dict create]
+    foreach flop $strip_flops {
+      dict lappend pieces [lindex $flop 3] $flop
+    }
+    dict for {group piece} $pieces {
+      if {[dict get $group_sizes $group] > $limit} {
+        set parts [dict create]
+        foreach flop $piece {
+          dict lappend parts [expr {[lindex $flop $across] <= $median ? "lower" : "upper"}] $flop
+        }
+        dict for {half part} $parts {
+          dict lappend halves $half $part
+        }
+      } else {
+        set half [expr {[lindex [centre $piece] [expr {$across - 1}]] <= $median ? "lower" : "upper"}]
+        dict lappend halves $half $piece
+      }
+    }
+    if {[lindex $out_point [expr {$across - 1}]] <= $median} {
+      set walk [list upper $ascending lower [expr {!$ascending}]]
+    } else {
+      set walk [list lower $ascending upper [expr {!$ascending}]]
+    }
+
+    # Groups of each half in location order of their centres
+    set units {}
+    foreach {half direction} $walk {
+      set groups [dict get $halves $half]
+      set points {}
+      set position 0
+      foreach piece $groups {
+        lappend points [list $position {*}[centre $piece]]
+        incr position
+      }
+      foreach point [serpentine $points $across $depth $direction 1] {
+        lappend units [lindex $groups [lindex $point 0]]
+      }
+    }
+
+    # Group nearest the scan-out port last
+    set nearest_unit     0
+    set nearest_distance {}
+    set position         0
+    foreach piece $units {
+      foreach flop $piece {
+        set flop_distance [distance [lrange $flop 1 2] $out_point]
+        if {$nearest_distance eq "" || $flop_distance < $nearest_distance} {
+          set nearest_unit     $position
+          set nearest_distance $flop_distance
+        }
+      }
+      incr position
+    }
+    set units [concat [lreplace $units $nearest_unit $nearest_unit] [list [lindex $units $nearest_unit]]]
+
+    # Each group entered from the one before and left toward the next: of
+    # its four serpentine orders, the one with the shortest links.
+    set finish $out_point
+    if {[llength $tail] > 0} {
+      set finish [lrange $tail 1 2]
+    }
+    set point  $in_point
+    set order  {}
+    if {[llength $head] > 0} {
+      set point [lrange $head 1 2]
+      lappend order $head
+    }
+    set last_unit [expr {[llength $units] - 1}]
+    for {set unit 0} {$unit <= $last_unit} {incr unit} {
+      set piece [lindex $units $unit]
+      set next $finish
+      if {$unit < $last_unit} {
+        set next [centre [lindex $units $unit+1]]
+      }
+      set best {}
+      foreach {direction forward} {1 1 1 0 0 1 0 0} {
+        set candidate [serpentine $piece $across $depth $direction $forward]
+        set links [expr {[distance $point [lrange [lindex $candidate 0] 1 2]] + \
+                         [distance [lrange [lindex $candidate end] 1 2] $next]}]
+        if {$best eq "" || $links < $best_links} {
+          set best $candidate
+          set best_links $links
+        }
+      }
+      lappend order {*}$best
+      set point [lrange [lindex $best end] 1 2]
+    }
+    if {[llength $tail] > 0} {
+      lappend order $tail
+    }
     set order [lmap flop $order {lindex $flop 0}]
 
     # A chain must not end on a flop that the level excludes (a
     # synchronizer's first stage): the last allowed flop moves to the end.
     set last [expr {[llength $order] - 1}]
-    while {$last >= 0} {
-      set name [[lindex $order $last] getName]
-      set excluded 0
-      foreach pattern $end_exclude {
-        if {[string match $pattern $name]} {
-          set excluded 1
-        }
-      }
-      if {!$excluded} {
-        break
-      }
+    while {$last >= 0 && [excluded [lindex $order $last] $end_exclude]} {
       incr last -1
     }
     if {$last < 0} {
