@@ -888,8 +888,7 @@ module feeder #(
   // --------------------------------------------------------------------------
 
   logic [8:0]  read_bank;
-  logic [8:0]  return_bank;
-  logic [63:0] bank_data [6];
+  logic [63:0] bank_output [6];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -900,53 +899,47 @@ module feeder #(
   end
 
   always_ff @(posedge clk) begin
-    read_stream   <= address_stream;
-    read_bank     <= address_bank;
-    return_bank   <= read_bank;
+    read_stream <= address_stream;
+    read_bank   <= address_bank;
   end
 
   for (genvar b = 0; b < 6; b++) begin : g_bank
-    logic        bank_read;
-    logic        bank_clock;
-    logic [63:0] bank_output;
-    logic [63:0] bank_register;
-
     tp_ram u_ram (
       .clk           (clk),
       .read_enable   (read_enable[b]),
       .read_address  (read_address[b]),
-      .read_data     (bank_output),
+      .read_data     (bank_output[b]),
       .write_enable  (beat_write[b]),
       .write_address (beat_row),
       .write_data    (beat_data),
       .write_mask    ({64{1'b1}})
     );
-
-    // Macro output registered before the bus select
-    assign bank_read = (read_valid[0] && (read_bank[2:0] == 3'(b)))
-                       || (read_valid[1] && (read_bank[5:3] == 3'(b)))
-                       || (read_valid[2] && (read_bank[8:6] == 3'(b)));
-
-    clock_gate u_bank_gate (
-      .clk         (clk),
-      .enable      (bank_read),
-      .test_enable (scan_en),
-      .gated_clk   (bank_clock)
-    );
-
-    always_ff @(posedge bank_clock) begin
-      bank_register <= bank_output;
-    end
-
-    assign bank_data[b] = bank_register;
   end
 
   // --------------------------------------------------------------------------
   // Return buses
   // --------------------------------------------------------------------------
 
+  // Each bus selects its bank's read data straight from the macros into a bus
+  // register, so that the 32 streams load from a flop. A select register
+  // behind per-bank registers drove 64 bus selects across half the spine and
+  // missed setup by 75 ps in the routed top.
   for (genvar k = 0; k < 3; k++) begin : g_bus
-    assign bus_data[k] = bank_data[return_bank[3*k +: 3]];
+    logic        bus_clock;
+    logic [63:0] bus_register;
+
+    clock_gate u_bus_gate (
+      .clk         (clk),
+      .enable      (read_valid[k]),
+      .test_enable (scan_en),
+      .gated_clk   (bus_clock)
+    );
+
+    always_ff @(posedge bus_clock) begin
+      bus_register <= bank_output[read_bank[3*k +: 3]];
+    end
+
+    assign bus_data[k] = bus_register;
   end
 
   // --------------------------------------------------------------------------
