@@ -1,9 +1,19 @@
 # ==============================================================================
-# eco_repair.tcl : electrical, setup and hold repair on a routed block
+# eco_repair.tcl : repair and route of a routed block
 # ==============================================================================
 
 set out_dir $::env(ECO_RESULTS_DIR)
 file mkdir $out_dir
+
+# ECO_ROUTE is incremental (the changed nets, then a second round on their
+# extraction) or full (every signal net again from a new global route).
+set route_mode full
+if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) ne ""} {
+  set route_mode $::env(ECO_ROUTE)
+}
+if {$route_mode ni {incremental full}} {
+  utl::error FLW 942 "ECO_ROUTE is $route_mode, not incremental or full."
+}
 
 # ------------------------------------------------------------------------------
 # Design, libraries and parasitics
@@ -44,10 +54,9 @@ report_worst_slack -max
 report_worst_slack -min
 
 # ------------------------------------------------------------------------------
-# Net connections before the repair
+# Procedures
 # ------------------------------------------------------------------------------
-# A net whose pins change or move gets a new guide. Each net is summarized by
-# its pins and their instances' locations.
+# Each net summarized by its pins and their instances' locations and masters
 proc net_pins {block} {
   set pins [dict create]
   foreach net [$block getNets] {
@@ -57,104 +66,214 @@ proc net_pins {block} {
     set items {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend items "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]"
+      lappend items "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]:[[$inst getMaster] getName]"
     }
     dict set pins [$net getName] [lsort $items]
   }
   return $pins
 }
-set pins_before [net_pins $block]
+
+# Nets whose pins changed or moved between two summaries
+proc changed_nets {before after} {
+  set names {}
+  dict for {name items} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $items} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+
+# Every cell on a clock net is locked while the others are legalized, so that
+# the tree keeps its pins and its routed wires.
+proc legalize_around_clock {block} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+        break
+      }
+    }
+  }
+  utl::report "ECO: [llength $locked] cells on clock nets are locked."
+
+  detailed_placement
+  check_placement -verbose
+
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Electrical, setup and hold repair on the loaded parasitics. Setup repair
+# keeps 10 ps for the detours of the rerouted nets. Hold repair keeps 20 ps of
+# setup slack at every cell it adds, so that its delay goes on the short
+# path's own branch; in run 27e a 107 ps delay cell sat at the data pin of
+# the worst setup endpoint. The don't-use list bars every *xp* cell, the
+# platform's delay cells among them, and hold repair takes them again: one
+# delay cell does the work of three or four buffers.
+proc repair_round {} {
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+  repair_timing -setup -setup_margin 10
+
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 20
+  set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
+  report_worst_slack -max
+  report_worst_slack -min
+}
+
+# Routing markers in a report of the detailed router
+proc marker_count {file} {
+  if {![file exists $file]} {
+    return -1
+  }
+  set channel [open $file r]
+  set markers [regexp -all -line {^violation type} [read $channel]]
+  close $channel
+  return $markers
+}
+
+proc destroy_wires {block names} {
+  set destroyed 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  return $destroyed
+}
+
+# Detailed route of the nets without wires, on their guides. A stop of the
+# router (DRT-1231, a pin without access) counts as a failed route, and so do
+# markers left after the last pass.
+proc detailed_route_markers {drc_file maze_file {passes 64}} {
+  file delete $drc_file
+  if {[catch {detailed_route -output_drc $drc_file -output_maze $maze_file \
+                -drc_report_iter_step 1 -droute_end_iter $passes -verbose 1} message]} {
+    utl::warn FLW 943 "ECO: the detailed route stopped: $message"
+    return -1
+  }
+  return [marker_count $drc_file]
+}
+
+# Every signal wire is destroyed, the clock tree's too, and the whole block is
+# routed again from a new global route with the flow's layer capacities and
+# congestion iterations.
+proc route_full {block} {
+  set names {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      lappend names [$net getName]
+    }
+  }
+  utl::report "ECO: [destroy_wires $block $names] nets are routed again in full."
+
+  if {[info exists ::env(ECO_GRT_TCL)] && $::env(ECO_GRT_TCL) ne ""} {
+    source $::env(ECO_GRT_TCL)
+  }
+  pin_access
+  global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt \
+    {*}$::env(GLOBAL_ROUTE_ARGS)
+  return [detailed_route_markers $::env(REPORTS_DIR)/eco_route_drc.rpt \
+            $::env(ECO_RESULTS_DIR)/eco_maze.log]
+}
+
+# Extraction of the routed block, read back at every corner
+proc extract_round {block name} {
+  set spef $::env(ECO_RESULTS_DIR)/$name.spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  report_check_types -max_slew -max_capacitance -violators
+  report_worst_slack -max
+  report_worst_slack -min
+}
 
 # ------------------------------------------------------------------------------
-# Repair
+# First round on the signed-off parasitics
 # ------------------------------------------------------------------------------
 remove_fillers
 source $::env(FASTROUTE_TCL)
+
+set pins_before [net_pins $block]
 global_route -start_incremental
-
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-
-# Setup repair keeps 10 ps for the detours of the rerouted nets.
-set setup_margin 10
-repair_timing -setup -setup_margin $setup_margin
-
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-
-report_worst_slack -max
-report_worst_slack -min
-
-detailed_placement
-check_placement -verbose
-
-# ------------------------------------------------------------------------------
-# Reroute
-# ------------------------------------------------------------------------------
-set pins_after [net_pins $block]
-set changed 0
-dict for {name items} $pins_after {
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $items} {
-    continue
-  }
-  incr changed
-}
-utl::report "ECO: $changed nets changed and get new guides."
-
+repair_round
+legalize_around_clock $block
+set changed [changed_nets $pins_before [net_pins $block]]
+utl::report "ECO: [llength $changed] nets changed and get new guides."
 global_route -end_incremental
 
 # ------------------------------------------------------------------------------
-# Repair on the new guides
+# Route
 # ------------------------------------------------------------------------------
-# The nets that the repair above made have no extracted parasitics, and the
-# full route below changes every wire: after run 16's ECO, nine nets of 15 to
-# 17 loads read 0.41 ns against 0.32 and five SRAM inputs lost 24 ps of hold.
-# Design repair therefore runs again on placement estimates of every net,
-# since on global-route estimates it stops with RSZ-0074 on a net of the
-# incremental route; setup and hold repair then run on the new guides. A
-# few gcells over capacity are left to the full detailed route below.
-global_route -start_incremental
-estimate_parasitics -placement
-report_check_types -max_slew -max_capacitance -violators
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-detailed_placement
-global_route -end_incremental -allow_congestion
+set markers -1
+if {$route_mode eq "incremental"} {
 
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
+  # Changed nets
+  # Repair and legalization have already taken the wires of most changed
+  # nets; the rest lose theirs here. An incremental route that has not
+  # converged in 24 passes gives way to the full route.
+  utl::report "ECO: [destroy_wires $block $changed] changed nets lose their wires here."
+  set markers [detailed_route_markers $::env(REPORTS_DIR)/eco_route_drc.rpt \
+                 $out_dir/eco_maze.log 24]
+  utl::report "ECO: incremental route of the first round, $markers markers."
 
-global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -allow_congestion
+  # Second round on the route's own extraction
+  if {$markers == 0} {
+    define_process_corner -ext_model_index 0 X
+    extract_round $block eco_round_1
 
-estimate_parasitics -global_routing
-report_check_types -max_slew -max_capacitance -violators
-report_worst_slack -max
-report_worst_slack -min
+    set pins_before [net_pins $block]
+    global_route -start_incremental
+    repair_round
+    legalize_around_clock $block
+    set changed [changed_nets $pins_before [net_pins $block]]
+    utl::report "ECO: [llength $changed] nets changed in the second round."
+    global_route -end_incremental
 
-# Every guided signal wire is destroyed and routed again. An incremental
-# detailed route of only the changed nets stopped in its third pass with
-# DRT-1231 on the scan-enable pin of an unchanged flop beside a new hold
-# buffer; a full route computes every pin's access again.
-set destroyed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [llength [$net getGuides]] == 0} {
-    continue
+    utl::report "ECO: [destroy_wires $block $changed] changed nets lose their wires here."
+    set markers [detailed_route_markers $::env(REPORTS_DIR)/eco_route_drc.rpt \
+                   $out_dir/eco_maze_2.log 24]
+    utl::report "ECO: incremental route of the second round, $markers markers."
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
+
+  if {$markers != 0} {
+    utl::warn FLW 944 "ECO: the incremental route did not finish clean; the block is routed in full."
   }
 }
-utl::report "ECO: $destroyed signal nets are routed again."
 
-# The full route is most of the stage's time, so it takes 12 threads.
-set_thread_count 12
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-  -output_maze $out_dir/eco_maze.log -verbose 1
+if {$markers != 0} {
+
+  # The nets that the repair made have no extracted parasitics: after run 16's
+  # ECO, nine nets of 15 to 17 loads read 0.41 ns against 0.32. Design repair
+  # therefore runs again on placement estimates, since on global-route
+  # estimates it stops with RSZ-0074 on a net of the incremental route.
+  global_route -start_incremental
+  estimate_parasitics -placement
+  report_check_types -max_slew -max_capacitance -violators
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+  legalize_around_clock $block
+  global_route -end_incremental -allow_congestion
+
+  set markers [route_full $block]
+  utl::report "ECO: full route, $markers markers."
+}
 
 # ------------------------------------------------------------------------------
 # Fill and supplies
@@ -175,10 +294,7 @@ foreach net [$block getNets] {
     incr unrouted
   }
 }
-set drc_file [open $::env(REPORTS_DIR)/eco_route_drc.rpt r]
-set markers [regexp -all -line {^violation type} [read $drc_file]]
-close $drc_file
-if {$unrouted > 0 || $markers > 0} {
+if {$unrouted > 0 || $markers != 0} {
   utl::error FLW 941 "The repaired block has $unrouted unrouted nets and $markers routing violations."
 }
 

@@ -19,38 +19,195 @@ estimate_parasitics -placement
 # Arrival queries
 # ----------------------------------------------------------------------------
 
+source [file join [file dirname [file normalize [info script]]] clock_sinks.tcl]
+
 # Timing pin of a database pin
 proc sta_pin {iterm} {
   return [sta::find_pin [$iterm getName]]
 }
 
-# Rising clk arrival at a pin, midway between early and late, in ps. Paths
-# are only there once timing is up to date after an edit.
-proc clk_arrival {pin corner} {
-  sta::worst_slack_cmd max
-  set vertex   [lindex [$pin vertices] end]
-  set by_clock [::clock_arrival::at_vertex $vertex rise]
-  if {![dict exists $by_clock clk $corner]} {
-    return ""
-  }
-  return [expr {[sta::time_sta_ui [dict get $by_clock clk $corner]]}]
+# ----------------------------------------------------------------------------
+# Tile clock tree
+# ----------------------------------------------------------------------------
+
+# The tiles' clock pins get an H-tree of their own: a root buffer at the
+# centre of the pins, one buffer for each half of the spine, and a leaf buffer
+# 3 um inside the spine from each pin. Every pin is then the same wire length
+# from the root.
+set ::tile_insertion(slow) [tile_insertion_delay $::env(TILE_SLOW_LIB)]
+set ::tile_insertion(fast) [tile_insertion_delay $::env(TILE_FAST_LIB)]
+set tile_root_buffer     BUFx12_ASAP7_75t_SL
+set tile_leaf_buffer     BUFx4_ASAP7_75t_SL
+
+set clock_port [$block findBTerm clk]
+set clock_net  [$clock_port getNet]
+
+# One clock buffer placed at a point, between two nets
+proc make_clock_buffer {block master_name name x y input_net output_net} {
+  set master [[ord::get_db] findMaster $master_name]
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setSourceType TIMING
+  $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $output_net
+  return $buffer
 }
 
-# Insertion delay of the tile's registers from its Liberty view: the rising
-# max_clock_tree_path arc of its clk pin, in ps. (The tree builder takes the
-# mean of the rising and falling arcs, about 20 ps more than the registers'
-# mean arrival in the routed tile.)
-proc tile_insertion_delay {liberty_file} {
-  set text  [read [open $liberty_file]]
-  set start [string first {pin("clk")} $text]
-  set arc   [string first {max_clock_tree_path} $text $start]
-  if {$start < 0 || $arc < 0} {
-    utl::error FLW 23 "no max_clock_tree_path arc on clk in $liberty_file"
-  }
-  set at [string first cell_rise $text $arc]
-  regexp -start $at {values\("([-0-9.eE]+)"\)} $text -> value
-  return $value
+proc make_clock_net {block name} {
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  return $net
 }
+
+# Input pins on a net
+proc input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Pins and leaf locations
+set tile_pins {}
+foreach entry $::tile_clock_pins {
+  lassign $entry tile_name net_name
+  if {$net_name ne [$clock_net getName]} {
+    utl::error FLW 29 "$tile_name/clk was on $net_name, not on the clock port's net"
+  }
+  set inst [$block findInst $tile_name]
+  lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
+  set box [$inst getBBox]
+  if {$pin_y < ([$box yMin] + [$box yMax]) / 2} {
+    set leaf_y [expr {[$box yMin] - [ord::microns_to_dbu 3.0]}]
+  } else {
+    set leaf_y [expr {[$box yMax] + [ord::microns_to_dbu 3.0]}]
+  }
+  lappend tile_pins [list $tile_name $pin_x $pin_y $leaf_y]
+}
+
+set pin_xs     [lmap pin $tile_pins {lindex $pin 1}]
+set pin_ys     [lmap pin $tile_pins {lindex $pin 2}]
+set root_x     [expr {([tcl::mathfunc::min {*}$pin_xs] + [tcl::mathfunc::max {*}$pin_xs]) / 2}]
+set root_y     [expr {([tcl::mathfunc::min {*}$pin_ys] + [tcl::mathfunc::max {*}$pin_ys]) / 2}]
+
+# Spine root
+# One buffer at the centre of the spine drives the tile tree and the tree
+# builder's roots, so that every path between a tile and the top shares the
+# clock up to its output. The tree builder's wire buffers carry the port's
+# net up the channel, and the spine root goes at the end of that chain.
+set port_trunk $clock_net
+while {[llength [input_loads $port_trunk]] == 1} {
+  set inst [[lindex [input_loads $port_trunk] 0] getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    break
+  }
+  set port_trunk [[$inst findITerm Y] getNet]
+}
+
+set spine_net   [make_clock_net $block clock_spine]
+set spine_loads [input_loads $port_trunk]
+make_clock_buffer $block $tile_root_buffer clock_spine_root $root_x $root_y $port_trunk $spine_net
+foreach iterm $spine_loads {
+  $iterm disconnect
+  $iterm connect $spine_net
+}
+
+# Tile root
+set root_net [make_clock_net $block clock_tile_root]
+set root     [make_clock_buffer $block $tile_root_buffer clock_tile_root \
+                $root_x $root_y $spine_net $root_net]
+
+# Halves and leaves
+foreach half {west east} {
+  set members {}
+  foreach pin $tile_pins {
+    if {([lindex $pin 1] < $root_x) == ($half eq "west")} {
+      lappend members $pin
+    }
+  }
+  set half_x   [expr {round([tcl::mathop::+ {*}[lmap pin $members {lindex $pin 1}]] / double([llength $members]))}]
+  set half_net [make_clock_net $block clock_tile_$half]
+  make_clock_buffer $block $tile_root_buffer clock_tile_$half $half_x $root_y $root_net $half_net
+
+  foreach pin $members {
+    lassign $pin tile_name pin_x pin_y leaf_y
+    set leaf_net [make_clock_net $block ${tile_name}_clock]
+    make_clock_buffer $block $tile_leaf_buffer ${tile_name}_clock_leaf $pin_x $leaf_y $half_net $leaf_net
+    [[$block findInst $tile_name] findITerm clk] connect $leaf_net
+  }
+}
+
+global_connect
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Trunk delay
+# ----------------------------------------------------------------------------
+
+# The tiles' registers and the top's registers at the tile boundary must see
+# the same latency. The delay that matches them goes into one trunk: ahead of
+# the register tree's roots when the tiles are later, ahead of the tile tree's
+# root when the top's registers are. Both trees then share that delay on every
+# path within them.
+proc boundary_arrival {block corner} {
+  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+  return [mean_latency $latencies [boundary_clock_pins $block $latencies] $corner]
+}
+
+proc tile_flop_arrival {block corner} {
+  set arrivals {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "selenge_tile"} {
+      lappend arrivals [expr {[clk_arrival [sta_pin [$inst findITerm clk]] $corner] + $::tile_insertion($corner)}]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+}
+
+set trunk_buffer BUFx8_ASAP7_75t_SL
+set trunk_step   20.0
+
+# The register trunk ends at the tree builder's roots on the spine net. Each
+# delay buffer goes in right ahead of them, so the chain grows toward them.
+set register_roots {}
+set root_xs        {}
+set root_ys        {}
+foreach iterm [$spine_net getITerms] {
+  if {![$iterm isInputSignal] || [$iterm getInst] eq $root} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  lappend register_roots [sta_pin $iterm]
+  lappend root_xs $x
+  lappend root_ys $y
+}
+set trunk_location [list [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$root_xs] / [llength $root_xs]}]] \
+                         [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$root_ys] / [llength $root_ys]}]]]
+set root_location  [list [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $root_y]]
+
+for {set count 0} {$count < 24} {incr count} {
+  set gap [expr {[tile_flop_arrival $block slow] - [boundary_arrival $block slow]}]
+  if {abs($gap) < $trunk_step / 2} {
+    break
+  }
+  if {$gap > 0} {
+    insert_buffer -buffer_cell $trunk_buffer -load_pins $register_roots \
+      -location $trunk_location -buffer_name clock_trunk_delay -net_name clock_trunk
+  } else {
+    insert_buffer -buffer_cell $trunk_buffer -load_pins [get_pins clock_tile_root/A] \
+      -location $root_location -buffer_name clock_tile_delay -net_name clock_tile
+  }
+  estimate_parasitics -placement
+}
+utl::info FLW 24 [format "Trunk delay: %d buffers, tiles' registers %+.1f ps from the boundary registers at slow" $count $gap]
+
+# The port budgets count from the registers' new mean arrival.
+source $::env(RELOAD_SDC_TCL)
+estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Register file clocks
@@ -214,51 +371,6 @@ for {set buffer_index 0} {$buffer_index < $index} {incr buffer_index} {
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# Tile clocks
-# ----------------------------------------------------------------------------
-
-# The tree builder pulls each tile's clk pin ahead by the view's insertion
-# delay, but balances to the mean of its rising and falling arcs and leaves
-# the tiles' registers 10 to 50 ps before the top's. Clock buffers in front of
-# a tile's clk pin close that gap at the slow corner, one at a time.
-set tile_insertion(slow) [tile_insertion_delay $::env(TILE_SLOW_LIB)]
-set tile_insertion(fast) [tile_insertion_delay $::env(TILE_FAST_LIB)]
-set tile_buffer          BUFx4_ASAP7_75t_SL
-set tile_step            10.0
-
-set register_mean [mean_clock_arrival clk slow]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "selenge_tile"} {
-    continue
-  }
-  set tile_name [$inst getName]
-
-  # The buffers stand in the spine, 3 um from the clk pin.
-  lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
-  set box [$inst getBBox]
-  if {$pin_y < ([$box yMin] + [$box yMax]) / 2} {
-    set buffer_y [expr {[$box yMin] - [ord::microns_to_dbu 3.0]}]
-  } else {
-    set buffer_y [expr {[$box yMax] + [ord::microns_to_dbu 3.0]}]
-  }
-  set location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $buffer_y]]
-
-  for {set count 0} {$count < 8} {incr count} {
-    set arrival [clk_arrival [sta_pin [$inst findITerm clk]] slow]
-    set gap     [expr {$register_mean - $arrival - $tile_insertion(slow)}]
-    if {$gap < $tile_step} {
-      break
-    }
-    insert_buffer -buffer_cell $tile_buffer -load_pins [get_pins $tile_name/clk] \
-      -location $location -buffer_name ${tile_name}_clock_delay -net_name ${tile_name}_clock
-  }
-  utl::info FLW 24 [format "%s: %d clock buffers before clk, %.1f ps left at slow" $tile_name $count $gap]
-}
-
-global_connect
-estimate_parasitics -placement
-
-# ----------------------------------------------------------------------------
 # Clock arrival report
 # ----------------------------------------------------------------------------
 
@@ -270,9 +382,9 @@ foreach corner {slow fast} {
     set master [[$inst getMaster] getName]
     if {$master eq "selenge_tile"} {
       set arrival [clk_arrival [sta_pin [$inst findITerm clk]] $corner]
-      set flops   [expr {$arrival + $tile_insertion($corner)}]
+      set flops   [expr {$arrival + $::tile_insertion($corner)}]
       puts [format "  %-32s clk pin %7.1f  + insertion %6.1f = tile flops %7.1f  (%+6.1f ps from the mean)" \
-        [$inst getName] $arrival $tile_insertion($corner) $flops [expr {$flops - $mean}]]
+        [$inst getName] $arrival $::tile_insertion($corner) $flops [expr {$flops - $mean}]]
     } elseif {$master eq "fakeregfile_128x64"} {
       set arrival [clk_arrival [sta_pin [$inst findITerm rclk]] $corner]
       puts [format "  %-32s rclk    %7.1f  (%+6.1f ps from the mean)" \
@@ -290,7 +402,12 @@ foreach corner {slow fast} {
 # three or four buffers on the scan shift paths.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
-repair_timing_helper
+repair_timing_helper -setup
+
+# Hold repair keeps 20 ps of setup slack at every cell it adds, so that its
+# delay goes on the short path's own branch rather than on a shared pin: in
+# run 27e a 107 ps delay cell sat at the data pin of the worst setup endpoint.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 20 -verbose
 
 # The hold cells gather along the scan chains and the register file inputs;
 # legalization may move them further than its default reach.

@@ -1,5 +1,5 @@
 # ============================================================================
-# cts_pre.tcl : clock wires and register file clock pins before CTS
+# cts_pre.tcl : clock wires and macro clock pins before CTS
 # ============================================================================
 
 # ----------------------------------------------------------------------------
@@ -35,3 +35,28 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 utl::info FLW 21 "Detached [llength $::register_file_clock_pins] register file clock pins from the tree."
+
+# ----------------------------------------------------------------------------
+# Tile clock pins
+# ----------------------------------------------------------------------------
+
+# The tree builder balances the tiles' insertion delay against the clock gates
+# with delay buffers in each gate's branch, so launch and capture part near
+# the root. The tiles' clock pins leave the net here; cts_post.tcl gives them
+# a tree of their own and puts the matching delay in the registers' trunk.
+set ::tile_clock_pins {}
+
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+    continue
+  }
+  set iterm [$inst findITerm clk]
+  set net   [$iterm getNet]
+  if {$net eq "NULL"} {
+    utl::error FLW 27 "[$inst getName]/clk has no clock net"
+  }
+  lappend ::tile_clock_pins [list [$inst getName] [$net getName]]
+  $iterm disconnect
+}
+
+utl::info FLW 28 "Detached [llength $::tile_clock_pins] tile clock pins from the tree."

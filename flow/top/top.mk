@@ -3,7 +3,9 @@
 # ============================================================================
 
 FLOW_HOME      ?= /opt/orfs/flow
-TOP_CORES      ?= 12
+
+# Every stage runs on this thread count, so that a rebuild repeats its results.
+TOP_CORES      := 12
 
 # TOP_WORK is the build folder; TOP_TILE_VIEWS the tile's view folder, the
 # placed tile's abstract by default and the routed tile's views
@@ -55,7 +57,7 @@ TOP_FLOORPLAN_INPUTS = $(TOP_RESULTS)/1_2_yosys.v \
 
 TOP_PLACE_INPUTS = flow/common/scan_stitch.tcl
 
-TOP_CTS_INPUTS   = flow/top/cts_pre.tcl flow/top/cts_post.tcl
+TOP_CTS_INPUTS   = flow/top/cts_pre.tcl flow/top/cts_post.tcl flow/top/clock_sinks.tcl
 
 TOP_GRT_INPUTS   = flow/top/grt_pre.tcl
 
@@ -63,9 +65,10 @@ TOP_ROUTE_INPUTS =
 
 TOP_FINAL_INPUTS = flow/top/final_pre.tcl flow/top/feed_points.tcl \
                    flow/common/final_timing.tcl flow/common/orfs_extra.mk \
+                   flow/top/clock_report.tcl flow/top/clock_sinks.tcl \
                    $(wildcard $(TOP_TILE_VIEWS)/selenge_tile.gds)
 
-TOP_ECO_INPUTS   = flow/top/eco_repair.tcl
+TOP_ECO_INPUTS   = flow/common/eco_repair.tcl flow/top/grt_pre.tcl
 
 # ----------------------------------------------------------------------------
 # Content digests
@@ -145,34 +148,45 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_DIGESTS)/final.sha256
 	  CHECK_SDC="$(abspath $(TOP_CONSTRAINTS))" \
 	  CHECK_REPORT_DIR=$(abspath $(TOP_REPORTS))/final_timing \
 	  EXCERPT_DIR=$(abspath $(TOP_WORK))/excerpts
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/top/clock_report.tcl \
+	  RUN_LOG_NAME_STEM=clock_report \
+	  CHECK_ODB=$(abspath $(TOP_RESULTS))/6_final.odb \
+	  CHECK_SPEF=$(abspath $(TOP_RESULTS))/6_final.spef \
+	  CHECK_SDC="$(abspath $(TOP_CONSTRAINTS))" \
+	  CHECK_REPORT_DIR=$(abspath $(TOP_REPORTS))/clock > /dev/null
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/top/feed_points.tcl \
 	  RUN_LOG_NAME_STEM=feed_points \
 	  FEED_POINTS_FILE=$(abspath $(TOP_WORK))/power_sources.toml
 	$(TOP_FLOW) do-gds
 
-# ECO on the routed top: design, setup and hold repair with the signed-off
-# parasitics and design repair again on the new cells, a global and a
-# detailed route of every signal net, then the final report, routed timing
-# and GDS again, in the variant eco beside base. The 20% slew and 10 ps hold
-# margins cover the change from the estimates to the full route.
+# ECO on the routed top: design, setup and hold repair on the signed-off
+# parasitics, an incremental route of the changed nets, and a second round on
+# the extraction of that route, then the final report, routed timing and GDS
+# again, in the variant eco beside base. The 20% slew and 10 ps hold margins
+# cover the change from the estimates to the route.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/selenge_top/eco
 TOP_ECO_REPORTS = $(TOP_WORK)/reports/asap7/selenge_top/eco
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_DIGESTS)/eco.sha256
-	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_repair.tcl \
-	  RUN_LOG_NAME_STEM=6_0_eco \
+	$(TOP_FLOW) do-eco \
 	  ECO_INPUT_ODB=$(abspath $(TOP_RESULTS))/6_final.odb \
 	  ECO_INPUT_SPEF=$(abspath $(TOP_RESULTS))/6_final.spef \
 	  ECO_RESULTS_DIR=$(abspath $(TOP_ECO_RESULTS)) \
 	  FLOW_SDC_FILES="$(abspath $(TOP_CONSTRAINTS))" \
-	  ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=10 ECO_HOLD_MARGIN=10 > /dev/null
-	@grep "^ECO" $(TOP_LOGS)/6_0_eco.log
+	  ECO_GRT_TCL=$(CURDIR)/flow/top/grt_pre.tcl ECO_ROUTE=incremental \
+	  ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=10 ECO_HOLD_MARGIN=10
 	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report
 	$(TOP_FLOW) FLOW_VARIANT=eco do-final-timing \
 	  CHECK_ODB=$(abspath $(TOP_ECO_RESULTS))/6_final.odb \
 	  CHECK_SDC="$(abspath $(TOP_CONSTRAINTS))" \
 	  CHECK_REPORT_DIR=$(abspath $(TOP_ECO_REPORTS))/final_timing \
 	  EXCERPT_DIR=$(abspath $(TOP_WORK))/excerpts
+	$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/top/clock_report.tcl \
+	  RUN_LOG_NAME_STEM=clock_report \
+	  CHECK_ODB=$(abspath $(TOP_ECO_RESULTS))/6_final.odb \
+	  CHECK_SPEF=$(abspath $(TOP_ECO_RESULTS))/6_final.spef \
+	  CHECK_SDC="$(abspath $(TOP_CONSTRAINTS))" \
+	  CHECK_REPORT_DIR=$(abspath $(TOP_ECO_REPORTS))/clock > /dev/null
 	$(TOP_FLOW) FLOW_VARIANT=eco do-gds
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-report
