@@ -6,9 +6,9 @@
 # A scan enable net of 75 SE pins read 338 to 345 ps against 320 once routed,
 # in a different place in each rebuild, and a drive swap in the driver's
 # footprint could not always clear it. The routed tile is therefore repaired
-# as the top is: buffers on the extracted parasitics and on the new guides,
-# then a full detailed route. Margins in % for slew and capacitance, ps for
-# hold.
+# on its extracted parasitics and then routed in full from a new global
+# route. Margins in % for slew and capacitance, ps for hold.
+export ECO_ROUTE       = full
 export ECO_SLEW_MARGIN = 20
 export ECO_CAP_MARGIN  = 10
 export ECO_HOLD_MARGIN = 15
