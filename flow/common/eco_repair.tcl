@@ -46,6 +46,20 @@ set_propagated_clock [all_clocks]
 source $::env(SET_RC_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 
+# A net that bears an instance's name breaks the SPEF reader, which takes the
+# net's nodes for the instance's pins (STA-1652 on the tile clock tree's root
+# and half nets in run 28, whose tiles then read 88 ps early). Such a net
+# gets the suffix _net, and the routed block is extracted again before the
+# repair, since the signed-off parasitics no longer match it.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+utl::report "ECO: $renamed nets renamed apart from instances."
+
 # ------------------------------------------------------------------------------
 # Misses before the repair
 # ------------------------------------------------------------------------------
@@ -208,6 +222,11 @@ proc extract_round {block name} {
 # ------------------------------------------------------------------------------
 # First round on the signed-off parasitics
 # ------------------------------------------------------------------------------
+define_process_corner -ext_model_index 0 X
+if {$renamed > 0} {
+  extract_round $block eco_input
+}
+
 remove_fillers
 source $::env(FASTROUTE_TCL)
 
@@ -236,7 +255,6 @@ if {$route_mode eq "incremental"} {
 
   # Second round on the route's own extraction
   if {$markers == 0} {
-    define_process_corner -ext_model_index 0 X
     extract_round $block eco_round_1
 
     set pins_before [net_pins $block]
