@@ -98,12 +98,29 @@ proc changed_nets {before after} {
   return $names
 }
 
-# Every cell on a clock net is locked while the others are legalized, so that
-# the tree keeps its pins and its routed wires.
-proc legalize_around_clock {block} {
+# Masters of the placed cells, by name
+proc cell_masters {block} {
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# Cells are locked while the others are legalized: every cell on a clock net,
+# so that the tree keeps its pins and its routed wires, and for an
+# incremental route every cell that the repair left as it was, so that no
+# routed wire meets a pin that moved under it.
+proc legalize_around_clock {block {unchanged {}}} {
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set name [$inst getName]
+    if {[dict exists $unchanged $name] && [dict get $unchanged $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
       continue
     }
     foreach iterm [$inst getITerms] {
@@ -115,7 +132,7 @@ proc legalize_around_clock {block} {
       }
     }
   }
-  utl::report "ECO: [llength $locked] cells on clock nets are locked."
+  utl::report "ECO: [llength $locked] cells are locked for legalization."
 
   detailed_placement
   check_placement -verbose
@@ -184,6 +201,22 @@ proc detailed_route_markers {drc_file maze_file {passes 64}} {
   return [marker_count $drc_file]
 }
 
+# Incremental route of the changed nets: a first pass alone, and the rest of
+# the passes only where it left few markers. Run 28e's first attempt, with
+# the repair's neighbours moved under routed wires, still had 2.16 million
+# markers 80% into its first pass.
+proc route_incremental {drc_file maze_file} {
+  set markers [detailed_route_markers $drc_file $maze_file 1]
+  utl::report "ECO: first pass of the incremental route, $markers markers."
+  if {$markers < 0 || $markers > 20000} {
+    return -1
+  }
+  if {$markers == 0} {
+    return 0
+  }
+  return [detailed_route_markers $drc_file $maze_file 24]
+}
+
 # Every signal wire is destroyed, the clock tree's too, and the whole block is
 # routed again from a new global route with the flow's layer capacities and
 # congestion iterations.
@@ -231,9 +264,10 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 
 set pins_before [net_pins $block]
+set unchanged   [expr {$route_mode eq "incremental" ? [cell_masters $block] : {}}]
 global_route -start_incremental
 repair_round
-legalize_around_clock $block
+legalize_around_clock $block $unchanged
 set changed [changed_nets $pins_before [net_pins $block]]
 utl::report "ECO: [llength $changed] nets changed and get new guides."
 global_route -end_incremental
@@ -247,10 +281,10 @@ if {$route_mode eq "incremental"} {
   # Changed nets
   # Repair and legalization have already taken the wires of most changed
   # nets; the rest lose theirs here. An incremental route that has not
-  # converged in 24 passes gives way to the full route.
+  # converged gives way to the full route.
   utl::report "ECO: [destroy_wires $block $changed] changed nets lose their wires here."
-  set markers [detailed_route_markers $::env(REPORTS_DIR)/eco_route_drc.rpt \
-                 $out_dir/eco_maze.log 24]
+  set markers [route_incremental $::env(REPORTS_DIR)/eco_route_drc.rpt \
+                 $out_dir/eco_maze.log]
   utl::report "ECO: incremental route of the first round, $markers markers."
 
   # Second round on the route's own extraction
@@ -258,16 +292,17 @@ if {$route_mode eq "incremental"} {
     extract_round $block eco_round_1
 
     set pins_before [net_pins $block]
+    set unchanged   [cell_masters $block]
     global_route -start_incremental
     repair_round
-    legalize_around_clock $block
+    legalize_around_clock $block $unchanged
     set changed [changed_nets $pins_before [net_pins $block]]
     utl::report "ECO: [llength $changed] nets changed in the second round."
     global_route -end_incremental
 
     utl::report "ECO: [destroy_wires $block $changed] changed nets lose their wires here."
-    set markers [detailed_route_markers $::env(REPORTS_DIR)/eco_route_drc.rpt \
-                   $out_dir/eco_maze_2.log 24]
+    set markers [route_incremental $::env(REPORTS_DIR)/eco_route_drc.rpt \
+                   $out_dir/eco_maze_2.log]
     utl::report "ECO: incremental route of the second round, $markers markers."
   }
 
