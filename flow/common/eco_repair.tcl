@@ -5,16 +5,6 @@
 set out_dir $::env(ECO_RESULTS_DIR)
 file mkdir $out_dir
 
-# ECO_ROUTE is incremental (the changed nets, then a second round on their
-# extraction) or full (every signal net again from a new global route).
-set route_mode full
-if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) ne ""} {
-  set route_mode $::env(ECO_ROUTE)
-}
-if {$route_mode ni {incremental full}} {
-  utl::error FLW 942 "ECO_ROUTE is $route_mode, not incremental or full."
-}
-
 # ------------------------------------------------------------------------------
 # Design, libraries and parasitics
 # ------------------------------------------------------------------------------
@@ -98,29 +88,12 @@ proc changed_nets {before after} {
   return $names
 }
 
-# Masters of the placed cells, by name
-proc cell_masters {block} {
-  set masters [dict create]
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-  return $masters
-}
-
-# Cells are locked while the others are legalized: every cell on a clock net,
-# so that the tree keeps its pins and its routed wires, and for an
-# incremental route every cell that the repair left as it was, so that no
-# routed wire meets a pin that moved under it.
-proc legalize_around_clock {block {unchanged {}}} {
+# Every cell on a clock net is locked while the others are legalized, so that
+# the tree keeps its pins and its routed wires.
+proc legalize_around_clock {block} {
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED"} {
-      continue
-    }
-    set name [$inst getName]
-    if {[dict exists $unchanged $name] && [dict get $unchanged $name] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
       continue
     }
     foreach iterm [$inst getITerms] {
@@ -132,7 +105,7 @@ proc legalize_around_clock {block {unchanged {}}} {
       }
     }
   }
-  utl::report "ECO: [llength $locked] cells are locked for legalization."
+  utl::report "ECO: [llength $locked] cells on clock nets are locked."
 
   detailed_placement
   check_placement -verbose
@@ -201,22 +174,6 @@ proc detailed_route_markers {drc_file maze_file {passes 64}} {
   return [marker_count $drc_file]
 }
 
-# Incremental route of the changed nets: a first pass alone, and the rest of
-# the passes only where it left few markers. Run 28e's first attempt, with
-# the repair's neighbours moved under routed wires, still had 2.16 million
-# markers 80% into its first pass.
-proc route_incremental {drc_file maze_file} {
-  set markers [detailed_route_markers $drc_file $maze_file 1]
-  utl::report "ECO: first pass of the incremental route, $markers markers."
-  if {$markers < 0 || $markers > 20000} {
-    return -1
-  }
-  if {$markers == 0} {
-    return 0
-  }
-  return [detailed_route_markers $drc_file $maze_file 24]
-}
-
 # Every signal wire is destroyed, the clock tree's too, and the whole block is
 # routed again from a new global route with the flow's layer capacities and
 # congestion iterations.
@@ -240,7 +197,7 @@ proc route_full {block} {
 }
 
 # Extraction of the routed block, read back at every corner
-proc extract_round {block name} {
+proc extract_again {block name} {
   set spef $::env(ECO_RESULTS_DIR)/$name.spef
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
@@ -253,80 +210,49 @@ proc extract_round {block name} {
 }
 
 # ------------------------------------------------------------------------------
-# First round on the signed-off parasitics
+# Repair on the signed-off parasitics
 # ------------------------------------------------------------------------------
 define_process_corner -ext_model_index 0 X
 if {$renamed > 0} {
-  extract_round $block eco_input
+  extract_again $block eco_input
 }
 
 remove_fillers
 source $::env(FASTROUTE_TCL)
 
 set pins_before [net_pins $block]
-set unchanged   [expr {$route_mode eq "incremental" ? [cell_masters $block] : {}}]
 global_route -start_incremental
 repair_round
-legalize_around_clock $block $unchanged
+legalize_around_clock $block
 set changed [changed_nets $pins_before [net_pins $block]]
 utl::report "ECO: [llength $changed] nets changed and get new guides."
 global_route -end_incremental
 
 # ------------------------------------------------------------------------------
+# Design repair on the new cells
+# ------------------------------------------------------------------------------
+# The nets that the repair made have no extracted parasitics: after run 16's
+# ECO, nine nets of 15 to 17 loads read 0.41 ns against 0.32. Design repair
+# therefore runs again on placement estimates, since on global-route
+# estimates it stops with RSZ-0074 on a net of the incremental route.
+global_route -start_incremental
+estimate_parasitics -placement
+report_check_types -max_slew -max_capacitance -violators
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+legalize_around_clock $block
+global_route -end_incremental -allow_congestion
+
+# ------------------------------------------------------------------------------
 # Route
 # ------------------------------------------------------------------------------
-set markers -1
-if {$route_mode eq "incremental"} {
-
-  # Changed nets
-  # Repair and legalization have already taken the wires of most changed
-  # nets; the rest lose theirs here. An incremental route that has not
-  # converged gives way to the full route.
-  utl::report "ECO: [destroy_wires $block $changed] changed nets lose their wires here."
-  set markers [route_incremental $::env(REPORTS_DIR)/eco_route_drc.rpt \
-                 $out_dir/eco_maze.log]
-  utl::report "ECO: incremental route of the first round, $markers markers."
-
-  # Second round on the route's own extraction
-  if {$markers == 0} {
-    extract_round $block eco_round_1
-
-    set pins_before [net_pins $block]
-    set unchanged   [cell_masters $block]
-    global_route -start_incremental
-    repair_round
-    legalize_around_clock $block $unchanged
-    set changed [changed_nets $pins_before [net_pins $block]]
-    utl::report "ECO: [llength $changed] nets changed in the second round."
-    global_route -end_incremental
-
-    utl::report "ECO: [destroy_wires $block $changed] changed nets lose their wires here."
-    set markers [route_incremental $::env(REPORTS_DIR)/eco_route_drc.rpt \
-                   $out_dir/eco_maze_2.log]
-    utl::report "ECO: incremental route of the second round, $markers markers."
-  }
-
-  if {$markers != 0} {
-    utl::warn FLW 944 "ECO: the incremental route did not finish clean; the block is routed in full."
-  }
-}
-
-if {$markers != 0} {
-
-  # The nets that the repair made have no extracted parasitics: after run 16's
-  # ECO, nine nets of 15 to 17 loads read 0.41 ns against 0.32. Design repair
-  # therefore runs again on placement estimates, since on global-route
-  # estimates it stops with RSZ-0074 on a net of the incremental route.
-  global_route -start_incremental
-  estimate_parasitics -placement
-  report_check_types -max_slew -max_capacitance -violators
-  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-  legalize_around_clock $block
-  global_route -end_incremental -allow_congestion
-
-  set markers [route_full $block]
-  utl::report "ECO: full route, $markers markers."
-}
+# The block is routed in full. A detailed route of only the changed nets on
+# the routed database failed three ways: DRT-1231 on an unchanged flop's pin
+# (run 17), 39,427 markers after a first pass that rerouted the nets near
+# the changed cells, and in run 28e, with every unchanged cell locked, 2.73
+# million markers after its first pass, segments that the router read as
+# reversed, and a crash (signal 11) after a broken connection on scan_in[19].
+set markers [route_full $block]
+utl::report "ECO: full route, $markers markers."
 
 # ------------------------------------------------------------------------------
 # Fill and supplies

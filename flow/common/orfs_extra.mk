@@ -93,8 +93,8 @@ ECO_RESULTS_DIR ?= $(RESULTS_DIR)
 
 export ECO_INPUT_ODB ECO_INPUT_SPEF ECO_RESULTS_DIR
 
-# do-eco repairs on the extracted parasitics and routes the block again, the
-# changed nets alone or every net as ECO_ROUTE says (eco_repair.tcl).
+# do-eco repairs on the extracted parasitics and routes every signal net
+# again (eco_repair.tcl).
 .PHONY: do-eco
 do-eco:
 	@mkdir -p $(ECO_RESULTS_DIR) $(LOG_DIR) $(REPORTS_DIR)

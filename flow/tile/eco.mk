@@ -8,7 +8,6 @@
 # footprint could not always clear it. The routed tile is therefore repaired
 # on its extracted parasitics and then routed in full from a new global
 # route. Margins in % for slew and capacitance, ps for hold.
-export ECO_ROUTE       = full
 export ECO_SLEW_MARGIN = 20
 export ECO_CAP_MARGIN  = 10
 export ECO_HOLD_MARGIN = 15
