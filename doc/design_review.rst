@@ -16,9 +16,11 @@ and kept only faults that it could show with a failing case. The revised plan
 was reviewed again in the same way, and the architecture changes made while
 fixing it were recorded as findings with their own failing cases.
 
-The findings carry three prefixes. R marks a finding of the first review, S a
-finding of the second review, and D a change to the plan that no review
-finding required but that has its own failing case. The fixes are part of the
+The findings carry four prefixes. R marks a finding of the first review, S a
+finding of the second review, D a change to the plan that no review finding
+required but that has its own failing case, and C a finding of the review of
+the changed clocking plan (Selenge-MAP Specification, section 12), which got
+only the requirements and the specification. The fixes are part of the
 Selenge-MAP Specification.
 
 
@@ -131,6 +133,48 @@ leaves a case unhandled.
 |     | samples          | tell this segment at its ports, and F warms  |          |                                              |                            |
 |     |                  | up on unknown data.                          |          |                                              |                            |
 +-----+------------------+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+| C1  | Tile boundary    | The 57 ps share covered only the tiles'      | serious  | The tiles are now matched against the mean   | run 28 clock report, top   |
+|     | registers        | offset from the top's mean arrival. A stream |          | of the top's registers at the tile boundary, | sign-off slack             |
+|     | outside the      | register 50 ps after the mean that launches  |          | and the clock report lists those registers'  |                            |
+|     | share            | into a tile register at the mean costs 47 +  |          | spread. Each boundary path is timed by       |                            |
+|     |                  | 10 + 50 = 107 ps against 57.                 |          | sign-off with its own registers' arrivals.   |                            |
++-----+------------------+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+| C2  | Tile's own skew  | Matching on the max_clock_tree_path arc,     | minor    | The rising arc lies within about 5 ps of the | tile sign-off (run 20),    |
+|     | unbudgeted       | read as the tile's latest register, would    |          | routed tile's mean register arrival, from    | flat timing                |
+|     |                  | put the tile's registers up to its own skew  |          | which the tile's port budgets count (section |                            |
+|     |                  | before the top's.                            |          | 13.1). The tile's spread stays inside its    |                            |
+|     |                  |                                              |          | 500 ps budgets, which its sign-off checks.   |                            |
++-----+------------------+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+| C3  | No common pin    | The tile tree's root and the top's roots     | serious  | One buffer at the spine's centre drives both | run 28 clock report        |
+|     | before the split | hung on the port's net, so the common path   |          | trees. The common part ends at its output, C |                            |
+|     |                  | ended at the port and the derate took 0.1 ·  |          | in section 12.2.                             |                            |
+|     |                  | 620 = 62 ps.                                 |          |                                              |                            |
++-----+------------------+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+| C4  | Hold across the  | A stream register under a tile pin drives a  | minor    | The tile's minimum input and output delays   | top sign-off hold at FF    |
+|     | tile boundary    | tile register at the tile edge through a few |          | are 0, so the tile checks its own hold. The  |                            |
+|     | unbudgeted       | um of wire, and the derate and offset ask 67 |          | top's hold repair adds the rest, and         |                            |
+|     |                  | ps plus the hold time at SS.                 |          | sign-off times hold at FF on every boundary  |                            |
+|     |                  |                                              |          | path.                                        |                            |
++-----+------------------+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+| C5  | Tile port delays | 500 ps against the tile's ideal clock pin    | minor    | The tile's constraints count every port      | tile sign-off (run 20)     |
+|     | without a clock  | would ignore its 280 ps insertion delay.     |          | budget from its registers' mean clock        |                            |
+|     | reference        |                                              |          | arrival (section 13.1 now says so).          |                            |
++-----+------------------+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+| C6  | SRAM early clock | The 50 ps lead cancels only the macro's hold | minor    | Section 12.1 now says that the lead reduces  | top sign-off hold at FF    |
+|     | does not spare   | time and leaves the derate, the uncertainty  |          | the hold buffers at the SRAM inputs. Hold    |                            |
+|     | all hold buffers | and the band of the lead to the driving      |          | repair adds the rest, and sign-off times     |                            |
+|     |                  | register's clock-to-output delay.            |          | every SRAM input at FF.                      |                            |
++-----+------------------+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+| C7  | Corner of the    | The tile scales 170/280 = 0.61 from SS to FF | minor    | The trunk is set at SS and the offset is     | run 28 clock report        |
+|     | match undefined  | and the top's tree about 0.65, so a match    |          | reported at both corners, within the ±10 ps  |                            |
+|     |                  | exact at SS is about -10 ps at FF.           |          | budget at each.                              |                            |
++-----+------------------+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+| C8  | Scan shift hold  | Chains stitched by location cross clock-gate | serious  | Chains are ordered within each gating group, | run 28 shift-mode hold,    |
+|     | across gated     | subtrees with up to 100 ps of spread at FF,  |          | so that consecutive flops share a clock net  | scan-check                 |
+|     | branches         | and a hop then needs about 140 ps less the   |          | except at about 500 group changes.           |                            |
+|     |                  | clock-to-output delay.                       |          |                                              |                            |
++-----+------------------+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+
 
 
 3. Coverage

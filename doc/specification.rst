@@ -28,7 +28,7 @@ The design has two levels, listed in the table below.
 Level         Instances               Contents                                           Cells (estimate)
 ============  ======================  =================================================  ================
 selenge_tile  8 (u_tile_0 to 7)       two interleaved lane runs, recursions, LLR unit    25,000 each
-selenge_top   1                       spine logic, 12 SRAM macros, the eight tiles       16,000 own
+selenge_top   1                       spine logic, 12 SRAM macros, the eight tiles       66,000 own
 ============  ======================  =================================================  ================
 
 The block holds about 216,000 placed cells. The window length W is the
@@ -422,6 +422,27 @@ clock_gate       wrapper of the integrated clock gate ICGx1
 sync_2ff         two-flop synchronizer
 ===============  =========================================================================
 
+The first estimate of the top's own logic was 16,000 cells. Its complete
+synthesis at WINDOW 16 gives the counts in the table below (run 28), and the
+planned size of the top is 66,000 cells. Most of the cells are in the
+feeder's 32 lane streams, each with a word buffer and a sample queue, and in
+the reorder's queues for each tile. The counts exclude the eight tiles and the
+twelve SRAM macros, and they include 5,542 buffers of synthesis that placement
+removes. Each wrapper is counted in the unit that holds it.
+
+===============  ==========================  ======  ======
+Unit             Instances                   Cells   Flops
+===============  ==========================  ======  ======
+feeder           u_feeder                    43,485  6,833
+llr_reorder      u_llr_reorder               16,654  3,872
+opgen            u_opgen                     5,847   1,044
+ring_node        u_ring_node                 424     84
+stall_ctrl       u_stall_ctrl                30      13
+reset_pipeline   u_reset_core, u_reset_ring  15      5
+top glue         selenge_top                 6       0
+total                                        66,461  11,851
+===============  ==========================  ======  ======
+
 6.2 Tile
 --------
 
@@ -642,7 +663,14 @@ shift  10 ns each             1        1
 -------------------------
 
 All flops are scan flops (SDFHx*) on chains. Chains are stitched by
-location, and no chain crosses a clock domain. These flops have only an
+location, and no chain crosses a clock domain. Each chain is ordered by clock
+branch: the flops whose clock pins share one net at stitching (those behind
+one clock gate, or the ungated registers of a clock) follow one another, and
+these groups are taken in location order. A group is divided between chains
+only where it holds more flops than one chain, as the top's ungated clk
+registers do, or where equal chain lengths require it. The chains of one
+clock differ in length by at most one flop. Each clk chain of the top starts
+and ends on the ungated flops nearest its scan ports. These flops have only an
 inverted output, and the shift data is inverted at each stage of a chain. The
 table below gives the chains and their ports.
 
@@ -932,22 +960,82 @@ assumption.
 12. Clocking
 ============
 
-The clk tree starts at the south-edge pin and runs along the spine, with
-branches to each tile's clock pin, to the spine's registers and to the SRAM
-clock pins. The ring_clk tree serves only the ring node, which sits near the
-south-edge pins.
+12.1 Tree structure
+-------------------
 
-The top's tree delivers clk to each tile's clock pin early by the tile's own
-insertion delay, so that a tile's registers and the spine's registers see the
-same latency. Flat timing across the hierarchy confirms it.
+The clk pin is on the south edge, below the channel between the second and
+third tile columns, and its net runs up that channel to the centre of the
+spine. There one spine root buffer drives both the tiles' tree and the top's
+own tree, so that every path of clk shares the clock up to its output. The
+table below gives the groups of sinks that the tree serves. The ring_clk tree
+serves only the ring node, which sits near the south-edge pins.
 
-The SRAM clock pins hang on the register tree early by about the macro's
-hold requirement of 50 ps. A register that drives an SRAM input then meets
-hold with its own clock-to-output delay, which spares the hold buffers on
-about 1,344 SRAM inputs (80 on each feeder macro, 144 on each llr_reorder
-macro). The setup margin of SRAM inputs shrinks and that of read data grows by
-the same amount. These figures rest on the typical-only SRAM model and are
-estimates.
+=====================  ================  =============================================  ==========================
+Group                  Sinks             Tree                                           Arrival
+=====================  ================  =============================================  ==========================
+tile clock pins        8                 H-tree: a root at the centre of the pins, one  boundary registers' mean
+                                         buffer for each half of the spine, and a       less the tile's insertion
+                                         leaf buffer 3 um inside the spine from each    delay
+                                         pin
+clock gates            487 ICGx1         tree builder's gate tree, delay buffers in     gated registers near the
+                                         the branches of gates with short subtrees      mean
+gated registers        about 8,400       one tree below each clock gate                 near the mean
+ungated registers      about 3,460       tree builder's register tree, behind one       near the mean
+                                         delay chain that matches the gate tree
+register file clocks   24 pins on 12     one buffer beside each macro's clock pins,     mean less 50 ps
+                       macros            fed from the register tree
+=====================  ================  =============================================  ==========================
+
+The boundary registers are the top's registers that drive a tile's inputs or
+load its outputs, directly or through buffers. The tile's insertion delay is
+the rising max_clock_tree_path arc of its timing view, 280 ps at SS and 170 ps
+at FF for the tile as built. It lies within about 5 ps of the routed tile's
+mean register arrival, from which the tile's port budgets count. The tile's
+own tree does not pass through the top, so the delay that matches it must sit
+in the top's branches behind the spine root. The top's tree is built first,
+and its depth is measured. When the tiles' registers are later than the
+boundary registers, delay buffers go in one trunk ahead of the tree builder's
+roots, where every path between two top registers shares them. When the
+boundary registers are later, the delay buffers go ahead of the tile tree's
+root, where every tile shares them. The match is set at SS. The port budgets
+of section 13.2 count from the mean arrival of all the top's registers.
+
+The SRAM clock pins are placed early by about the macro's hold requirement of
+50 ps. A register that drives an SRAM input then meets most of its hold with
+its own clock-to-output delay, which reduces the hold buffers on about 1,344
+SRAM inputs (80 on each feeder macro, 144 on each llr_reorder macro). The
+setup margin of SRAM inputs shrinks and that of read data grows by the same
+amount. These figures rest on the typical-only SRAM model and are estimates.
+
+12.2 Latency and skew budgets
+-----------------------------
+
+A path between the spine and a tile keeps 111 ps of the period beyond the two
+500 ps budgets of section 13.1. The uncertainty takes 33 ps and the setup
+time of the capturing SDFHx1 about 21 ps at SS, which leaves 57 ps for the
+clock. That share covers the offset between the path's two registers and the
+5% derate on the part of each clock path that the launch and the capture do
+not share. Both share the clock up to the spine root's output, at an arrival
+C. With a latency L at each end the derate takes 0.1 · (L − C). The table
+below gives the budgets that follow.
+
+==============================================  ===============  ===============
+Figure                                          SS               FF
+==============================================  ===============  ===============
+latency of the top's registers less C           at most 420 ps   at most 280 ps
+tiles' registers against the boundary mean      within ±10 ps    within ±10 ps
+spread of the top's register arrivals           at most 110 ps   at most 110 ps
+register file clock pins against the mean       −50 ± 20 ps      −50 ± 20 ps
+==============================================  ===============  ===============
+
+At 420 ps below C the derate takes 42 ps and the offset of the means 10 ps,
+which leaves 5 ps. A boundary register whose own arrival lies further from
+the mean takes the difference from its path's own margin. Sign-off times each
+boundary path with the arrivals of its own two registers. A path between two
+top registers shares the tree down to the branch where they part, and the
+derate takes 0.1 ps for each picosecond below that branch. The spread bounds
+the hold repair on the top's own paths. The clock report that the top's final
+stage writes gives these figures for each run.
 
 
 13. Budgets and targets
@@ -967,8 +1055,10 @@ tile output to spine register  500 ps            500 ps           111 ps
 =============================  ================  ===============  ======
 
 The remaining 111 ps cover the uncertainty of 33 ps, the setup of the capturing
-register and the skew between spine and tile registers. The tile's constraints
-set an input and an output delay of 500 ps at every signal port. Its own paths
+register and the skew between spine and tile registers (section 12.2). The
+tile's constraints set an input and an output delay of 500 ps at every signal
+port, counted from the mean clock arrival of the tile's registers, with a
+minimum of 0. Its own paths
 then have the rest of the period less the uncertainty, 578 ps, which holds the
 500 ps inside with room for setup. Flat timing across the hierarchy checks the
 outside part. The operand broadcast
@@ -1016,7 +1106,9 @@ input. Sign-off derates the macro's own delays by 10% at both corners. Every
 timing figure of an SRAM path is an estimate on this model.
 
 The feeder writes one whole word for each accepted beat and reads through
-three read-return buses. The padding of a flush is written like input. The
+three read-return buses. Each bus selects its bank's read data straight from
+the macros into a bus register, and the 32 streams load their words from
+these registers. The padding of a flush is written like input. The
 llr_reorder macros take masked writes of 60-bit words and two reads for each
 output beat. The only words read before they are written are the warm-up
 samples of a stream's first segment, whose values F discards (section 2.4).
