@@ -165,17 +165,16 @@ leaves a case unhandled.
 |     | all hold buffers | and the band of the lead to the driving      |          | repair adds the rest, and sign-off times     |                            |
 |     |                  | register's clock-to-output delay.            |          | every SRAM input at FF.                      |                            |
 +-----+------------------+----------------------------------------------+----------+----------------------------------------------+----------------------------+
-| C7  | Corner of the    | The tile scales 170/280 = 0.61 from SS to FF | minor    | The trunk is set at SS and the offset is     | run 28 clock report        |
-|     | match undefined  | and the top's tree about 0.65, so a match    |          | reported at both corners, within the ±10 ps  |                            |
-|     |                  | exact at SS is about -10 ps at FF.           |          | budget at each.                              |                            |
+| C7  | Corner of the    | The tile scales 170/280 = 0.61 from SS to FF | minor    | The trunk is set at SS and the clock report  | run 28e clock report       |
+|     | match undefined  | and the top's tree about 0.65, so a match    |          | gives the offset at both corners. Run 28e    | (open)                     |
+|     |                  | exact at SS is about -10 ps at FF.           |          | read +23.8 ps at SS and +16.7 ps at FF after |                            |
+|     |                  |                                              |          | its full route, outside the budget.          |                            |
 +-----+------------------+----------------------------------------------+----------+----------------------------------------------+----------------------------+
 | C8  | Scan shift hold  | Chains stitched by location cross clock-gate | serious  | Chains are ordered within each gating group, | run 28 shift-mode hold,    |
 |     | across gated     | subtrees with up to 100 ps of spread at FF,  |          | so that consecutive flops share a clock net  | scan-check                 |
 |     | branches         | and a hop then needs about 140 ps less the   |          | except at about 500 group changes.           |                            |
 |     |                  | clock-to-output delay.                       |          |                                              |                            |
 +-----+------------------+----------------------------------------------+----------+----------------------------------------------+----------------------------+
-
-
 
 3. Coverage
 ===========
