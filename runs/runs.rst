@@ -66,6 +66,18 @@ Run    Level         Stage                      WNS (ps)      TNS (ns)   Hold   
 27     selenge_top   detailed route, new grid   -44.0         -0.61      -69.4     0         0          10,625       top_eco_route.rst
 27e    selenge_top   ECO, full global and       -75.5         -1.36      -5.7      0         0          10,934       top_eco_route.rst
                      detailed route
+28a    selenge_top   tree trial on run 27,      +2.0          0          not kept  not run   not run    not kept     top_clock_tree.rst
+                     tiles off the tree
+28b    selenge_top   tree trial on run 27,      +3.5          0          +4.5      not run   not run    not kept     top_clock_tree.rst
+                     spine root
+28c    selenge_top   tree trial on run 27,      +2.4          0          +4.4      not run   not run    not kept     top_clock_tree.rst
+                     boundary match
+28     selenge_top   detailed route, tile       -52.7         not kept   -13.6     0         0          not kept     top_clock_tree.rst
+                     clock tree, bus registers
+28e    selenge_top   ECO, full global and       -52.2         -1.07      -21.2     0         0          10,344       top_clock_tree.rst
+                     detailed route
+29     selenge_tile  detailed route of run 20   not timed     not timed  not run   not run   0          not kept     top_clock_tree.rst
+                     repeated
 =====  ============  =========================  ============  =========  ========  ========  =========  ===========  ==================================
 
 Up to run 8, timing is at global placement with ideal clocks, and the
@@ -89,4 +101,9 @@ routing; run 26 is the routed top on the frozen RTL with the register file
 clock fix, before any ECO, with extracted parasitics. Run 26e's DRC count is
 the router's markers after its third pass, where it was stopped. Run 27 is
 the top rebuilt from the floorplan on the new grid, before its ECO, and run
-27e its ECO (``make top-eco``), both with extracted parasitics.
+27e its ECO (``make top-eco``), both with extracted parasitics. Runs 28a
+to 28c try the tree step on run 27's placed database, with placement
+parasitics. Run 28 is the top rebuilt from synthesis, its timing from the
+extraction that its ECO made after renaming the tile tree's nets; run 28e
+is its ECO. Run 29 repeats run 20's detailed route and gave the same
+database.
