@@ -92,6 +92,15 @@ gives.
     FINAL shift  fast   hold         10.5          0.0        0
     FINAL func electrical violations 0
 
+The picture below shows the routed tile of run 20, coloured by unit.
+
+.. figure:: selenge_tile_routed.png
+   :width: 240
+
+   Routed tile of run 20 (``make tile-eco``): forward recursion orange,
+   warm-up recursion yellow, backward recursion blue, alpha buffer green,
+   sample store red, LLR unit teal, control and operand registers grey.
+
 3. Top
 ======
 
