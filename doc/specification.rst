@@ -39,7 +39,9 @@ as a formula in W, and the worked schedule of section 4 is shown at W = 20,
 where the last window is short.
 
 The figures in this document are derived targets. Measured figures are kept in
-the run records with the run that produced them. Figures that rest on the
+the run records with the run that produced them, and the few given here name
+their run (the cell counts of section 6.1, the clock-tree counts and the
+tile's insertion delay of section 12.1). Figures that rest on the
 typical-only model of the SRAM macro are marked as estimates.
 
 
@@ -277,12 +279,12 @@ of segment n when all of these hold:
 * The operand set of segment n is ready.
 * The lane's forward stream holds at least five samples ahead.
 * At least floor((2W + 256)/8) - 1 enabled cycles have passed since the
-  previous run start (36 at W = 20).
+  previous run start (35 at W = 16, 36 at W = 20).
 
 A run therefore never starts on padding alone. The last rule spreads the run
-starts evenly, so that in steady state a new run starts about every 37 cycles
-and the tiles work staggered. Neither of the last two rules changes any
-output value.
+starts evenly, so that in steady state a new run starts about every 36 cycles
+at W = 16 (37 at W = 20) and the tiles work staggered. Neither of the last
+two rules changes any output value.
 
 4.2 Lane run
 ------------
@@ -350,11 +352,12 @@ W = 16 the last window is a full window.
 ------------------------------------------
 
 The forward-metric buffer holds one window of α for each lane, 2 × W × 4 × 9
-bits (1,440 bits at W = 20 and 1,728 bits at W = 24, within the 2,000-bit
-limit). The sample store holds one window of samples for each lane, 2 × W × 8
-bits (320 bits at W = 20). Both are flops loaded through clock gates. Their
-address direction alternates from window to window. B reads each entry in the
-cycle in which F overwrites it, and the read returns the old value.
+bits (1,152 bits at W = 16, 1,440 bits at W = 20 and 1,728 bits at W = 24,
+within the 2,000-bit limit). The sample store holds one window of samples for
+each lane, 2 × W × 8 bits (256 bits at W = 16 and 320 bits at W = 20). Both are
+flops loaded through clock gates. Their address direction alternates from
+window to window. B reads each entry in the cycle in which F overwrites it, and
+the read returns the old value.
 
 4.6 Tile latency
 ----------------
@@ -384,9 +387,10 @@ W    Cycles per 4096  Symbols per cycle  Gsymbol/s at 0.9 GHz      Margin
 24   608              6.74               6.06                       8.3%
 ===  ===============  =================  ========================  ======
 
-At W = 20 the ports carry 512 beats of eight samples and 512 beats of eight
-LLR pairs every 592 cycles, 0.865 beats a cycle each way. The margin covers
-the cycles lost to stalls, which hold all lanes at once.
+At W = 16, as built, the ports carry 512 beats of eight samples and 512 beats
+of eight LLR pairs every 576 cycles, 0.889 beats a cycle each way (0.865 at
+W = 20). The margin covers the cycles lost to stalls, which hold all lanes at
+once.
 
 The bench's workload run (test=workload) measures the cycles between the
 outputs that complete two consecutive blocks of 4,096 symbols in steady state
@@ -732,14 +736,15 @@ lands within three edges. The hold is set when some stream has fewer samples
 ahead than its lane's next three steps use. In the four reserved edges a lane
 makes two steps, and the third step keeps one edge of margin.
 
-reorder_hold is set on either of two conditions. The first is slot ownership.
-A slot holds the unread pairs of segment n while the run of segment n + 16 has
+reorder_hold is set on either of two conditions. The first is slot ownership. A
+slot holds the unread pairs of segment n while the run of segment n + 16 has
 started on the same lane. The hold is set when that newer run has seen 4W - 6
-enabled edges since its issue (74 at W = 20), because its first pair can leave
-the tile 4W enabled cycles after its start, and the reserve and the capture
-register come before that. The second is room. A tile's pair queue holds 10
-entries, and the hold is set when its count plus the captured pair exceeds
-10 - 5. This keeps room for the pairs of the reserve with one edge of margin.
+enabled edges since its issue (58 at W = 16, 74 at W = 20), because its first
+pair can leave the tile 4W enabled cycles after its start, and the reserve and
+the capture register come before that. The second is room. A tile's pair queue
+holds 10 entries, and the hold is set when its count plus the captured pair
+exceeds 10 - 5. This keeps room for the pairs of the reserve with one edge of
+margin.
 
 pause is CONTROL.PAUSE in the core domain. It reserves nothing, because it
 does not depend on data.
@@ -756,8 +761,10 @@ per-tile pair queues, and their depth follows from the count of section 8.3.
 
 While stalled, only the clock tree up to the clock gates, the run_en_q copies,
 the reset registers and these top units switch. The target for standard-cell
-power while stalled is at most 18% of full load, measured on the sustained
-workload with stalls inserted.
+power while stalled is at most 18% of full load. It is measured on the
+netlists in the bench's stall run (section 15), which inserts stalls into a
+sustained stream, with full load taken from windows of the same run in which
+every tile runs.
 
 
 9. Operand updates
@@ -967,8 +974,9 @@ The clk pin is on the south edge, below the channel between the second and
 third tile columns, and its net runs up that channel to the centre of the
 spine. There one spine root buffer drives both the tiles' tree and the top's
 own tree, so that every path of clk shares the clock up to its output. The
-table below gives the groups of sinks that the tree serves. The ring_clk tree
-serves only the ring node, which sits near the south-edge pins.
+table below gives the groups of sinks that the tree serves, with the counts of
+run 28. The ring_clk tree serves only the ring node, which sits near the
+south-edge pins.
 
 =====================  ================  =============================================  ==========================
 Group                  Sinks             Tree                                           Arrival
@@ -989,16 +997,16 @@ register file clocks   24 pins on 12     one buffer beside each macro's clock pi
 The boundary registers are the top's registers that drive a tile's inputs or
 load its outputs, directly or through buffers. The tile's insertion delay is
 the rising max_clock_tree_path arc of its timing view, 280 ps at SS and 170 ps
-at FF for the tile as built. It lies within about 5 ps of the routed tile's
-mean register arrival, from which the tile's port budgets count. The tile's
-own tree does not pass through the top, so the delay that matches it must sit
-in the top's branches behind the spine root. The top's tree is built first,
-and its depth is measured. When the tiles' registers are later than the
-boundary registers, delay buffers go in one trunk ahead of the tree builder's
-roots, where every path between two top registers shares them. When the
-boundary registers are later, the delay buffers go ahead of the tile tree's
-root, where every tile shares them. The match is set at SS. The port budgets
-of section 13.2 count from the mean arrival of all the top's registers.
+at FF for the tile of run 20. It lies within about 5 ps of that routed tile's
+mean register arrival, from which the tile's port budgets count. The tile's own
+tree does not pass through the top, so the delay that matches it must sit in
+the top's branches behind the spine root. The top's tree is built first, and
+its depth is measured. When the tiles' registers are later than the boundary
+registers, delay buffers go in one trunk ahead of the tree builder's roots,
+where every path between two top registers shares them. When the boundary
+registers are later, the delay buffers go ahead of the tile tree's root, where
+every tile shares them. The match is set at SS. The port budgets of section
+13.2 count from the mean arrival of all the top's registers.
 
 The SRAM clock pins are placed early by about the macro's hold requirement of
 50 ps. A register that drives an SRAM input then meets most of its hold with
@@ -1132,8 +1140,9 @@ valid or frame strobe is 0.
 =================  =======  ====================================================================================
 Run                Seeds    Content
 =================  =======  ====================================================================================
-test=workload               sustained stream at full input rate, cycles_per_4096, W, activity for power
-test=stalls        1, 2, 3  input gaps and llr_ready lows at each phase of a lane step and of the run starts
+test=workload               sustained stream at full input rate, cycles_per_4096, W, activity for sign-off power
+test=stalls        1, 2, 3  input gaps and llr_ready lows at each phase of a lane step and of the run starts,
+                            the stall bound, and the activity for stalled power (seed 1)
 test=backpressure  8        llr_ready held low until the reorder buffer and sample buffer are full, then a pause
 test=operands      3        update timing, late, full and wrap cases, STATUS bits and their clearing
 test=resets        4, 9     each reset alone and both together at minimum length, mid-traffic and in crossings
@@ -1146,6 +1155,6 @@ The reference model is the Python program model/selenge_model.py. Its self-test
 (make model-selftest) checks its invariants and the compare bound and confirms
 that the bench cases are current, and make cases writes the cases into
 tests/cases/. The design review (Selenge-MAP Design Review) names the run that
-covers each finding. The figures in this document are derived, and none is
-measured. Measured results are kept in the run records with the runs that
-produced them.
+covers each finding. The figures in this document are derived, except the
+few of sections 6.1 and 12.1 that name their run. Measured results are kept
+in the run records with the runs that produced them.
