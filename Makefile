@@ -152,12 +152,14 @@ early-top: top-synth
 
 # The top is built on the routed tile's views. The tile's sign-off run goes
 # beside the top's build, and the own checks beside the top's sign-off run,
-# since each pair shares no file and together they fit the machine's memory.
-# Both sign-off runs and every own check run even when one fails, and the
-# target fails if any did.
+# since each pair shares no file. Flat timing follows the top's sign-off run
+# in the same sequence: its four sessions beside that run exceeded the
+# machine's memory twice, and the kernel stopped the sign-off run. Both
+# sign-off runs and every own check run even when one fails, and the target
+# fails if any did.
 SIGNOFF_TILE_VIEWS := build/selenge_tile/views
 SIGNOFF_LOGS       := build/signoff/logs
-OWN_CHECKS         := scan-check xprop-check flat-sta targets
+OWN_CHECKS         := scan-check xprop-check targets
 
 # After a change that moves the main figures, SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv, which is then committed.
@@ -175,12 +177,15 @@ signoff:
 	[ "$$(cat $(SIGNOFF_LOGS)/selenge_tile.status)" = 0 ] || status=1; \
 	[ $$status = 0 ] || exit 1; \
 	( $(SIGNOFF) run signoff/selenge_top.toml $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/selenge_top.log 2>&1; \
-	  echo $$? > $(SIGNOFF_LOGS)/selenge_top.status ) & \
+	  echo $$? > $(SIGNOFF_LOGS)/selenge_top.status; \
+	  $(MAKE) --no-print-directory flat-sta > $(SIGNOFF_LOGS)/flat-sta.log 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/flat-sta.status ) & \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	wait; \
-	cat $(SIGNOFF_LOGS)/selenge_top.log; \
+	cat $(SIGNOFF_LOGS)/flat-sta.log $(SIGNOFF_LOGS)/selenge_top.log; \
+	[ "$$(cat $(SIGNOFF_LOGS)/flat-sta.status)" = 0 ] || status=1; \
 	[ "$$(cat $(SIGNOFF_LOGS)/selenge_top.status)" = 0 ] || status=1; \
 	exit $$status
 

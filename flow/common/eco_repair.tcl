@@ -14,33 +14,11 @@ if {[info exists ::env(PLATFORM_TCL)]} {
 read_db $::env(ECO_INPUT_ODB)
 set block [ord::get_db_block]
 
-define_corners {*}$::env(CORNERS)
-foreach corner $::env(CORNERS) {
-  foreach lib_file $::env([string toupper $corner]_LIB_FILES) {
-    read_liberty -corner $corner $lib_file
-  }
-}
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(ECO_INPUT_SPEF)
-}
-
-# The flow's constraints, with scan_en free, so that both modes are repaired.
-set ::clock_tree_built 1
-foreach sdc_file $::env(FLOW_SDC_FILES) {
-  read_sdc $sdc_file
-}
-set_propagated_clock [all_clocks]
-
-# New and changed nets are estimated from the layers' resistance and
-# capacitance until they are routed.
-source $::env(SET_RC_TCL)
-set_dont_use $::env(DONT_USE_CELLS)
-
 # A net that bears an instance's name breaks the SPEF reader, which takes the
 # net's nodes for the instance's pins (STA-1652 on the tile clock tree's root
 # and half nets in run 28, whose tiles then read 88 ps early). Such a net
-# gets the suffix _net, and the routed block is extracted again before the
-# repair, since the signed-off parasitics no longer match it.
+# gets the suffix _net and keeps its placement estimate until it is routed
+# again.
 set renamed 0
 foreach net [$block getNets] {
   if {[$block findInst [$net getName]] ne "NULL"} {
@@ -49,6 +27,42 @@ foreach net [$block getNets] {
   }
 }
 utl::report "ECO: $renamed nets renamed apart from instances."
+
+# Fillers leave before the parasitics are estimated, since the resizer stops
+# with EST-0104 on any change of the database between the estimate and its
+# first command.
+remove_fillers
+
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+  foreach lib_file $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib_file
+  }
+}
+# The flow's constraints, with scan_en free, so that both modes are repaired.
+set ::clock_tree_built 1
+foreach sdc_file $::env(FLOW_SDC_FILES) {
+  read_sdc $sdc_file
+}
+set_propagated_clock [all_clocks]
+
+# New and changed nets are estimated from the layers' resistance and
+# capacitance until they are routed. The placement estimate is made for every
+# net and the extracted parasitics are then read over it, so that each net
+# that the repair leaves alone keeps its extraction and each net that it makes
+# or changes gets an estimate. Run 28e's repair read its new nets with no wire
+# at all (EST-0027): setup met +10.6 ps, and its buffered feeder nets came
+# back at 426 ps of slew once routed.
+source $::env(SET_RC_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+
+proc read_extraction {spef} {
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+read_extraction $::env(ECO_INPUT_SPEF)
 
 # ------------------------------------------------------------------------------
 # Misses before the repair
@@ -88,12 +102,60 @@ proc changed_nets {before after} {
   return $names
 }
 
+# Global-route guides of every net, by name
+proc net_guides {block} {
+  set guides [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set items {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend items [list [$guide getLayer] [$guide getViaLayer] \
+                       [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                       [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+    }
+    dict set guides [$net getName] $items
+  }
+  return $guides
+}
+
+# The saved guides go back on every net that is not in the changed list
+proc restore_guides {block guides changed} {
+  set skip [dict create]
+  foreach name $changed {
+    dict set skip $name 1
+  }
+
+  set restored 0
+  dict for {name items} $guides {
+    set net [$block findNet $name]
+    if {[dict exists $skip $name] || [llength $items] == 0 || $net eq "NULL"} {
+      continue
+    }
+    $net clearGuides
+    foreach item $items {
+      lassign $item layer via_layer x_min y_min x_max y_max congested terminal jumper
+      set guide [odb::dbGuide_create $net $layer $via_layer \
+                   [odb::new_Rect $x_min $y_min $x_max $y_max] $congested]
+      $guide setIsConnectedToTerm $terminal
+      $guide setIsJumper $jumper
+    }
+    incr restored
+  }
+  return $restored
+}
+
 # Every cell on a clock net is locked while the others are legalized, so that
-# the tree keeps its pins and its routed wires.
+# the tree keeps its pins and its routed wires. The clock buffers that this
+# ECO adds are legalized with the other new cells.
+set ::eco_clock_buffers {}
+
 proc legalize_around_clock {block} {
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED"} {
+    if {[$inst getPlacementStatus] ne "PLACED" || [$inst getName] in $::eco_clock_buffers} {
       continue
     }
     foreach iterm [$inst getITerms] {
@@ -112,6 +174,35 @@ proc legalize_around_clock {block} {
 
   foreach inst $locked {
     $inst setPlacementStatus PLACED
+  }
+}
+
+# A register's clock pin over the slew limit gets a buffer of its own beside
+# it. In run 28e the tree builder hung two operand port registers on a branch
+# net of 119 um, whose far end read 106 ps at every corner against 60.
+proc repair_clock_pins {block limit buffer_cell} {
+  set pins {}
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > $limit} {
+      lappend pins [list $pin $inst $slew]
+    }
+  }
+
+  foreach entry $pins {
+    lassign $entry pin inst slew
+    lassign [$inst getLocation] x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins $pin -location $location \
+                  -buffer_name clock_pin_buffer -net_name clock_pin]
+    set buffer_inst [$block findInst [get_full_name $buffer]]
+    [[$buffer_inst findITerm Y] getNet] setSigType CLOCK
+    lappend ::eco_clock_buffers [$buffer_inst getName]
+    utl::report [format "ECO: clock pin %s at %.1f ps gets %s." [get_full_name $pin] $slew [$buffer_inst getName]]
   }
 }
 
@@ -174,85 +265,57 @@ proc detailed_route_markers {drc_file maze_file {passes 64}} {
   return [marker_count $drc_file]
 }
 
-# Every signal wire is destroyed, the clock tree's too, and the whole block is
-# routed again from a new global route with the flow's layer capacities and
-# congestion iterations.
-proc route_full {block} {
+# Every signal wire is destroyed, the clock tree's too, and the block is
+# routed again. A new global route gives the changed nets their guides, and
+# every other net then gets back the guide that the base route followed. Run
+# 28e's ECO kept the new global route for every net, which moved the setup
+# slack from +10.6 to -52.2 ps and unbalanced the tiles' clock pins by 48 ps.
+proc route_on_guides {block guides changed} {
   set names {}
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       lappend names [$net getName]
     }
   }
-  utl::report "ECO: [destroy_wires $block $names] nets are routed again in full."
+  utl::report "ECO: [destroy_wires $block $names] nets are routed again."
 
+  source $::env(FASTROUTE_TCL)
   if {[info exists ::env(ECO_GRT_TCL)] && $::env(ECO_GRT_TCL) ne ""} {
     source $::env(ECO_GRT_TCL)
   }
   pin_access
   global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt \
     {*}$::env(GLOBAL_ROUTE_ARGS)
+  utl::report "ECO: [restore_guides $block $guides $changed] nets keep the base route's guides."
+
   return [detailed_route_markers $::env(REPORTS_DIR)/eco_route_drc.rpt \
             $::env(ECO_RESULTS_DIR)/eco_maze.log]
-}
-
-# Extraction of the routed block, read back at every corner
-proc extract_again {block name} {
-  set spef $::env(ECO_RESULTS_DIR)/$name.spef
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-  report_check_types -max_slew -max_capacitance -violators
-  report_worst_slack -max
-  report_worst_slack -min
 }
 
 # ------------------------------------------------------------------------------
 # Repair on the signed-off parasitics
 # ------------------------------------------------------------------------------
-define_process_corner -ext_model_index 0 X
-if {$renamed > 0} {
-  extract_again $block eco_input
-}
-
-remove_fillers
-source $::env(FASTROUTE_TCL)
-
-set pins_before [net_pins $block]
-global_route -start_incremental
+set guides_before [net_guides $block]
+set pins_before   [net_pins $block]
+repair_clock_pins $block $::env(ECO_CLOCK_SLEW) $::env(ECO_CLOCK_BUFFER)
 repair_round
 legalize_around_clock $block
 set changed [changed_nets $pins_before [net_pins $block]]
 utl::report "ECO: [llength $changed] nets changed and get new guides."
-global_route -end_incremental
-
-# ------------------------------------------------------------------------------
-# Design repair on the new cells
-# ------------------------------------------------------------------------------
-# The nets that the repair made have no extracted parasitics: after run 16's
-# ECO, nine nets of 15 to 17 loads read 0.41 ns against 0.32. Design repair
-# therefore runs again on placement estimates, since on global-route
-# estimates it stops with RSZ-0074 on a net of the incremental route.
-global_route -start_incremental
-estimate_parasitics -placement
-report_check_types -max_slew -max_capacitance -violators
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-legalize_around_clock $block
-global_route -end_incremental -allow_congestion
 
 # ------------------------------------------------------------------------------
 # Route
 # ------------------------------------------------------------------------------
-# The block is routed in full. A detailed route of only the changed nets on
-# the routed database failed three ways: DRT-1231 on an unchanged flop's pin
-# (run 17), 39,427 markers after a first pass that rerouted the nets near
-# the changed cells, and in run 28e, with every unchanged cell locked, 2.73
-# million markers after its first pass, segments that the router read as
-# reversed, and a crash (signal 11) after a broken connection on scan_in[19].
-set markers [route_full $block]
-utl::report "ECO: full route, $markers markers."
+# A detailed route of only the changed nets on the routed database failed
+# three ways: DRT-1231 on an unchanged flop's pin (run 17), 39,427 markers
+# after a first pass that rerouted the nets near the changed cells, and in
+# run 28e, with every unchanged cell locked, 2.73 million markers after its
+# first pass, segments that the router read as reversed, and a crash
+# (signal 11) after a broken connection on scan_in[19]. The incremental
+# global route gives no guide to a net made before it starts, and inside it
+# setup repair stops with GRT-0703 on a tile pin's net.
+set markers [route_on_guides $block $guides_before $changed]
+utl::report "ECO: route on the base guides, $markers markers."
 
 # ------------------------------------------------------------------------------
 # Fill and supplies

@@ -117,7 +117,10 @@ foreach iterm $spine_loads {
 }
 
 # Tile root
-set root_net [make_clock_net $block clock_tile_root]
+# Each net of the tile tree takes a name of its own apart from its buffer's,
+# because the SPEF reader takes a net that bears an instance's name for that
+# instance's pins (STA-1652 in run 28, whose tiles then read 88 ps early).
+set root_net [make_clock_net $block clock_tiles]
 set root     [make_clock_buffer $block $tile_root_buffer clock_tile_root \
                 $root_x $root_y $spine_net $root_net]
 
@@ -130,7 +133,7 @@ foreach half {west east} {
     }
   }
   set half_x   [expr {round([tcl::mathop::+ {*}[lmap pin $members {lindex $pin 1}]] / double([llength $members]))}]
-  set half_net [make_clock_net $block clock_tile_$half]
+  set half_net [make_clock_net $block clock_tiles_$half]
   make_clock_buffer $block $tile_root_buffer clock_tile_$half $half_x $root_y $root_net $half_net
 
   foreach pin $members {

@@ -159,11 +159,12 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_DIGESTS)/final.sha256
 	  FEED_POINTS_FILE=$(abspath $(TOP_WORK))/power_sources.toml
 	$(TOP_FLOW) do-gds
 
-# ECO on the routed top: design, setup and hold repair on the signed-off
-# parasitics and design repair again on the new cells, a global and a
-# detailed route of every signal net, then the final report, routed timing
-# and GDS again, in the variant eco beside base. The 20% slew and 10 ps hold
-# margins cover the change from the estimates to the full route.
+# ECO on the routed top: a buffer at each register clock pin over 60 ps,
+# then design, setup and hold repair on the signed-off parasitics, an
+# incremental global route of the changed nets and a detailed route of every
+# signal net on its guides, then the final report, routed timing and GDS
+# again, in the variant eco beside base. The 20% slew and 10 ps hold margins
+# cover the change from the estimates to the route.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/selenge_top/eco
 TOP_ECO_REPORTS = $(TOP_WORK)/reports/asap7/selenge_top/eco
 
@@ -174,7 +175,8 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_DIGESTS)/eco.sha256
 	  ECO_RESULTS_DIR=$(abspath $(TOP_ECO_RESULTS)) \
 	  FLOW_SDC_FILES="$(abspath $(TOP_CONSTRAINTS))" \
 	  ECO_GRT_TCL=$(CURDIR)/flow/top/grt_pre.tcl \
-	  ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=10 ECO_HOLD_MARGIN=10
+	  ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=10 ECO_HOLD_MARGIN=10 \
+	  ECO_CLOCK_SLEW=60 ECO_CLOCK_BUFFER=BUFx4_ASAP7_75t_SL
 	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report
 	$(TOP_FLOW) FLOW_VARIANT=eco do-final-timing \
 	  CHECK_ODB=$(abspath $(TOP_ECO_RESULTS))/6_final.odb \
