@@ -135,6 +135,41 @@ targets-power:
 	$(PYTHON) scripts/stalled_power.py --negative
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# GDS, LEF, Liberty, netlist, SPEF and SDC of both signed levels, written to
+# build/views and each read back and checked, with a damaged copy of each
+# kind that must fail. The tile's LEF and Liberty come from its routed view
+# folder. The top's sessions run one at a time, each once more than
+# VIEWS_MEMORY_GB of memory is free, since the machine is shared with
+# place-and-route runs.
+VIEWS_DIR          ?= build/views
+VIEWS_TOP_ODB      ?= $(SIGNED_TOP_ODB)
+VIEWS_TOP_SPEF     ?= $(VIEWS_TOP_ODB:.odb=.spef)
+VIEWS_TOP_GDS      ?= $(VIEWS_TOP_ODB:.odb=.gds)
+VIEWS_TOP_NETLIST  ?= $(VIEWS_TOP_ODB:.odb=.v)
+VIEWS_TILE_ODB     ?= $(SIGNED_TILE_ODB)
+VIEWS_TILE_SPEF    ?= $(VIEWS_TILE_ODB:.odb=.spef)
+VIEWS_TILE_GDS     ?= $(VIEWS_TILE_ODB:.odb=.gds)
+VIEWS_TILE_NETLIST ?= $(VIEWS_TILE_ODB:.odb=.v)
+VIEWS_TILE_VIEWS   ?= $(TILE_ROUTED_VIEWS)
+VIEWS_THREADS      ?= 4
+VIEWS_MEMORY_GB    ?= 25
+VIEWS_PYTHON       ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: views
+
+views:
+	bash scripts/handoff_views.sh \
+	  --top-odb $(VIEWS_TOP_ODB) --top-spef $(VIEWS_TOP_SPEF) \
+	  --top-gds $(VIEWS_TOP_GDS) --top-netlist $(VIEWS_TOP_NETLIST) \
+	  --tile-odb $(VIEWS_TILE_ODB) --tile-spef $(VIEWS_TILE_SPEF) \
+	  --tile-gds $(VIEWS_TILE_GDS) --tile-netlist $(VIEWS_TILE_NETLIST) \
+	  --tile-views $(VIEWS_TILE_VIEWS) --out $(VIEWS_DIR) \
+	  --threads $(VIEWS_THREADS) --memory-gb $(VIEWS_MEMORY_GB) --python $(VIEWS_PYTHON)
+
+# ----------------------------------------------------------------------------
 # Early sign-off: constraints and taps before routing
 # ----------------------------------------------------------------------------
 
