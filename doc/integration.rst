@@ -20,22 +20,99 @@ design in the Selenge-MAP Specification.
 2. Views
 ========
 
-The repository's Makefile builds the hand-off views in the table below from a
-clean checkout.
+``make views`` writes the hand-off views of both levels to ``build/views/``
+from the signed databases, which are the 6_final files of each level's ECO
+variant in ``build/`` (``make signoff`` builds them, and ``make tile-views``
+and ``make top-eco`` build them alone). The tile's LEF and Liberty views are
+those that ``make tile-views`` writes for the top's own build. The views are
+listed in the table below. They are built from whichever signed databases
+are in ``build/``, and the sizes and counts in the table came from run 28e of
+the top and run 20 of the tile.
 
-=========  ==================================================================
-View       Content
-=========  ==================================================================
-GDS        full layout, tiles and SRAM macros included
-LEF        outline, pins, routing obstructions on M1 to M7, supply pins on M9
-Liberty    timing model of the ports at the slow and the fast corner
-Netlist    gate-level Verilog with scan chains, tile netlist included
-SPEF       parasitics of the top, and of the tile for each placement
-SDC        constraints of the func and shift modes
-=========  ==================================================================
+======================  ==================================================  ========  ====
+File                    Content                                             Size      Run
+======================  ==================================================  ========  ====
+selenge_top.gds         layout of the top with the eight tiles merged, the  187.8 MB  28e
+                        twelve SRAM macros as empty cells
+selenge_top.lef         outline of 388.368 × 306.180 um, 287 signal pins,   19.6 MB   28e
+                        obstructions on M1 to M8 over the core, VDD and
+                        VSS pins on 64 M9 straps each
+selenge_tile.lef        outline of 88.56 × 120.96 um, 152 signal pins on    1.9 MB    20
+                        the lower edge, obstructions on M1 to M6, supply
+                        pins on M6
+selenge_top_slow.lib    timing model of the top's ports at the slow corner  237 kB    28e
+selenge_top_fast.lib    timing model of the top's ports at the fast corner  236 kB    28e
+selenge_tile_slow.lib   timing model of the tile's ports at the slow        104 kB    20
+                        corner
+selenge_tile_fast.lib   timing model of the tile's ports at the fast        104 kB    20
+                        corner
+selenge_top.v           gate-level netlist of the top, 11,850 scan flops    17.9 MB   28e
+                        and 37 scan chains (32 of them through the tiles)
+selenge_tile.v          gate-level netlist of the tile, 5,199 scan flops    8.9 MB    20
+                        and 4 scan chains
+selenge_top.spef        parasitics of the top's 70,087 nets                 138.6 MB  28e
+selenge_tile.spef       parasitics of the tile's 45,530 nets, for each of   63.1 MB   20
+                        the eight instances
+selenge_top_func.sdc    constraints of the top in the functional mode       144 kB    28e
+selenge_top_shift.sdc   constraints of the top in scan shift                140 kB    28e
+selenge_tile_func.sdc   constraints of the tile in the functional mode      73 kB     20
+selenge_tile_shift.sdc  constraints of the tile in scan shift               64 kB     20
+======================  ==================================================  ========  ====
 
-The timing figures of SRAM paths rest on a typical-only model of the macro
-and are estimates.
+The kit's fakeregfile_128x64 macro has a LEF and a typical Liberty view but
+no layout, so its twelve cells in the GDS are empty, and the GDS needs the
+macro's layout before it is complete. The timing figures of SRAM paths rest
+on the typical-only model of the macro and are estimates. The standard cells
+and vias that the tile shares with the top hold each shape twice in the GDS,
+because the flow's merge adds the tile GDS's copy of each cell to the top's
+own. The geometry is unchanged.
+
+The LEF obstructs M8 as well as the signal layers, because M8 carries the
+block's power straps, which are not pins. M9 holds only the supply pins and
+is left open, so that the parent reaches them from above.
+
+Each Liberty view models the functional mode at one corner and is written in
+an OpenROAD session of its own, because with both corners loaded the fast
+view would take the slow clock-to-output and hide hold misses at the parent.
+The views are written without port drivers, since the timing model counts a
+port's driving cell into every arc. Scan shift is timed at the parent with
+the netlist, SPEF and shift SDC. Every input but clk carries a 320 ps slew
+limit, ring_clk included, and VDD and VSS appear as input pins without arcs.
+
+The SDC files hold each mode's constraints as OpenSTA reads them on the
+routed database with its parasitics at both corners, written out flat. Each
+port delay names, with -reference_pin, the register nearest the level's mean
+clock arrival, so the parent's budget counts from the clock at that
+register. One SPEF a level serves both corners, since the kit has one set of
+extraction rules.
+
+``make views`` reads every view back and fails if any check fails. Each
+check also runs on a damaged copy of one view, which must fail. The checks
+are given in the table below.
+
+=======  ====================================================  =====================================
+View     Check                                                 Damaged copy that must fail
+=======  ====================================================  =====================================
+GDS      one top cell holding the eight tiles and twelve       the tile cell emptied, as if the
+         SRAMs, every cell of the tile's own GDS with the      tile's GDS had not been merged
+         same shapes and instances, and the SRAM cells empty
+LEF      the macro and its outline, a pin on the die edge      the top's LEF without its VDD pin
+         for every port of the netlist with its direction,
+         VDD and VSS on the supply layer, obstructions over
+         at least 95% of the outline on each obstructed
+         layer, and the top's M9 left open
+Liberty  read by OpenSTA, the library named by level and       the top's slow view without one
+         corner, every port of the netlist with its            output pin
+         direction, the clock pins marked, and the fast
+         view's worst clock-to-output below the slow view's
+Netlist  linked by OpenSTA with no black box, the tiles and    the tile's netlist with one scan
+         SRAMs placed, the scan ports, and the SI and SE       flop's SI left open
+         pins of every scan flop connected
+SPEF     the header and design name, every port of the         the tile's SPEF cut off inside a net
+         netlist, and every net closed by its \*END
+SDC      read by OpenSTA on the netlist without a warning,     the tile's functional SDC with its
+         with the mode's clocks, periods and held ports        clock port renamed
+=======  ====================================================  =====================================
 
 
 3. Clocks and resets
