@@ -83,8 +83,11 @@ The SDC files hold each mode's constraints as OpenSTA reads them on the
 routed database with its parasitics at both corners, written out flat. Each
 port delay names, with -reference_pin, the register nearest the level's mean
 clock arrival, so the parent's budget counts from the clock at that
-register. One SPEF a level serves both corners, since the kit has one set of
-extraction rules.
+register. The shift SDC holds scan_en at 1, and OpenSTA then passes no
+rising clock edge through a clock gate, so the block's own shift timing
+moves the constant from scan_en to the SE pins of the scan flops, and a
+parent that times scan shift in OpenSTA must do the same. One SPEF a level
+serves both corners, since the kit has one set of extraction rules.
 
 ``make views`` reads every view back and fails if any check fails. Each
 check also runs on a damaged copy of one view, which must fail. The checks
