@@ -18,6 +18,10 @@ POINTS = {
     "negative": OperatingPoint(30, -12,  9.5, 0.00),
 }
 
+# Kept out of POINTS, which the mixed cases draw from: the nominal channel at
+# 7.7 dB, where few LLRs saturate.
+LOW_SNR_POINT = OperatingPoint(28, 14, 24.0, 0.10)
+
 SATURATION_UPDATES = {
     "plus":     pack_update( 127,  127, 255,   0),
     "mixed":    pack_update(-128,  127, 255, 255),
@@ -101,7 +105,7 @@ class CaseBuilder:
 
 
 # -----------------------------------------------------------------------------
-#  Workload and ring
+#  Workload, ring and low SNR
 # -----------------------------------------------------------------------------
 
 def single_set_case(seed, segments, point):
@@ -119,6 +123,15 @@ def workload_case():
 
 def ring_case():
     return single_set_case(105, 16, "clean")
+
+
+def lowsnr_case():
+    case = CaseBuilder(108)
+    case.begin_stream()
+    case.update(case.first_beat, 0, LOW_SNR_POINT.update_word(), "one set, low", 0)
+    case.channel(LOW_SNR_POINT, 40 * SEGMENT_LENGTH)
+    case.flush()
+    return case
 
 
 # -----------------------------------------------------------------------------
@@ -350,4 +363,5 @@ CASES = {
     "ring":       ring_case,
     "flush":      flush_case,
     "saturation": saturation_case,
+    "lowsnr":     lowsnr_case,
 }

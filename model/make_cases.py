@@ -3,6 +3,7 @@
 #  make_cases.py  Writes the testbench case files under tests/cases
 # =============================================================================
 
+import math
 import sys
 from pathlib import Path
 
@@ -10,9 +11,9 @@ ROOT = Path(__file__).resolve().parent.parent
 if str(ROOT) not in sys.path:
     sys.path.insert(0, str(ROOT))
 
-from model.arithmetic import COMPARE_BOUND, derive_from_update, unpack_update
+from model.arithmetic import COMPARE_BOUND, SYMBOLS, derive_from_update, unpack_update
 from model.block import evaluate, pack_samples, unpack_llr_word
-from model.cases import CASES
+from model.cases import CASES, LOW_SNR_POINT, POINTS
 
 
 # -----------------------------------------------------------------------------
@@ -120,6 +121,12 @@ def check_plan(name, case, result):
 #  Figures
 # -----------------------------------------------------------------------------
 
+# Received signal power (h0^2 + h1^2) E[x^2] under the prior, over sigma^2
+def signal_to_noise_db(point):
+    energy = sum(weight * symbol * symbol for weight, symbol in zip(point.prior(), SYMBOLS))
+    return 10.0 * math.log10((point.h0 ** 2 + point.h1 ** 2) * energy / point.sigma ** 2)
+
+
 def llr_histogram(result):
     histogram = {}
     for word in result.llr_beats:
@@ -135,12 +142,15 @@ def report(results, cases):
           f"{saturation.largest()}, within 10 of {COMPARE_BOUND}: "
           f"{saturation.near_bound(10)}, largest state spread {saturation.spread_largest}")
 
-    histogram = llr_histogram(results["workload"])
-    total = sum(histogram.values())
-    saturated = histogram.get(15, 0) + histogram.get(-15, 0)
-    print(f"workload: {total} LLRs, {saturated} at +-15 ({100.0 * saturated / total:.1f}%)")
-    print("workload histogram: " + " ".join(f"{value}:{histogram.get(value, 0)}"
-                                            for value in range(-15, 16)))
+    print(f"lowsnr: channel SNR {signal_to_noise_db(LOW_SNR_POINT):.1f} dB, "
+          f"nominal {signal_to_noise_db(POINTS['nominal']):.1f} dB")
+    for name in ("workload", "lowsnr"):
+        histogram = llr_histogram(results[name])
+        total = sum(histogram.values())
+        saturated = histogram.get(15, 0) + histogram.get(-15, 0)
+        print(f"{name}: {total} LLRs, {saturated} at +-15 ({100.0 * saturated / total:.1f}%)")
+        print(f"{name} histogram: " + " ".join(f"{value}:{histogram.get(value, 0)}"
+                                               for value in range(-15, 16)))
 
     largest_constant = 0
     largest_tap = 0
