@@ -42,7 +42,8 @@
       "+test=flush +seed=6",
       "+test=saturation +seed=7",
       "+test=stalls +seed=3",
-      "+test=resets +seed=9"
+      "+test=resets +seed=9",
+      "+test=slow +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

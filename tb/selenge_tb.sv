@@ -979,6 +979,55 @@ module selenge_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // STATUS reads right after a clear
+  // --------------------------------------------------------------------------
+  // A bit written with 1 must read 0 from the next frame on while no event
+  // sets it again. Each trial sets one bit in the core by an update, waits
+  // until STATUS shows it, clears it and reads STATUS in back-to-back frames,
+  // one every four ring_clk cycles for 48 cycles. The reads so cover every
+  // status transfer that was in flight while the clear crossed, and the
+  // delay before the clear moves by one ring_clk cycle from trial to trial.
+  // The stream has ended, so no run start takes an update: the first 12,
+  // tagged for a passed segment, are late and fill the queue, and the
+  // later ones are dropped.
+  task automatic status_clear_trial(input int trial, input int status_bit, input string name);
+    logic [7:0] bytes [16];
+    int         errors_before;
+
+    @(negedge clk);
+    u_stream.send_junk_update(8'h00);
+    @(negedge clk);
+    u_stream.quiet_updates();
+    wait_ring(STATUS_SETTLE_RING_CYCLES);
+    u_ring.expect_register(ADDRESS_STATUS, 8'(1 << status_bit), 8'(1 << status_bit),
+                           $sformatf("STATUS.%s before the clear of trial %0d", name, trial));
+    wait_ring(trial % 8);
+
+    errors_before = u_ring.error_count;
+    bytes[0] = 8'h00;
+    bytes[1] = {1'b1, ADDRESS_STATUS};
+    bytes[2] = 8'(1 << status_bit);
+    u_ring.raw_frame(bytes, 3, 1, '0, '0);
+    for (int read = 0; read < 12; read++) begin
+      bytes[1] = {1'b0, ADDRESS_STATUS};
+      bytes[2] = 8'($urandom());
+      u_ring.raw_frame(bytes, 3, 1, 8'h00, 8'hFF);
+    end
+    if (u_ring.error_count != errors_before) begin
+      fail($sformatf("STATUS not 0 in the reads after the clear of %s, trial %0d", name, trial));
+    end
+  endtask
+
+  task automatic status_clear_reads();
+    for (int trial = 0; trial < 12; trial++) begin
+      status_clear_trial(trial, STATUS_OPD_LATE, "OPD_LATE");
+    end
+    for (int trial = 0; trial < 8; trial++) begin
+      status_clear_trial(trial, STATUS_OPD_FULL, "OPD_FULL");
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // Tests
   // --------------------------------------------------------------------------
   task automatic test_workload();
@@ -1103,6 +1152,33 @@ module selenge_tb;
     ring_pause_effect();
     ring_registers();
     wait (branch_done[6]);
+    status_clear_reads();
+  endtask
+
+  // For the first SLOW_SEGMENTS segments one beat is offered every 17 to 24
+  // cycles, and a lane run takes a word every 16 cycles, so every lane waits
+  // for the words of its own segment while they are written. The rest of the
+  // low-SNR case runs at full rate.
+  task automatic slow_input();
+    int segment;
+    int period;
+    segment = -1;
+    while (u_stream.next_beat < SLOW_SEGMENTS * BEATS_PER_SEGMENT) begin
+      if (u_stream.next_beat / BEATS_PER_SEGMENT != segment) begin
+        segment = u_stream.next_beat / BEATS_PER_SEGMENT;
+        period  = 17 + (5 * segment + seed) % 8;
+        u_stream.set_gaps(0, period, period - 1, 0, 0, 0);
+      end
+      @(negedge clk);
+    end
+    u_stream.set_gaps(0, 0, 0, 0, 0, 0);
+  endtask
+
+  task automatic test_slow();
+    fork
+      slow_input();
+    join_none
+    run_case();
   endtask
 
   task automatic test_flush();
@@ -1152,6 +1228,7 @@ module selenge_tb;
 
     case (test_name)
       "backpressure": case_name = "stalls";
+      "slow":         case_name = "lowsnr";
       default:        case_name = test_name;
     endcase
     case (test_name)
@@ -1191,6 +1268,7 @@ module selenge_tb;
       "operands":     test_operands();
       "resets":       test_resets();
       "ring":         test_ring();
+      "slow":         test_slow();
       "flush":        test_flush();
       "saturation":   test_saturation();
       default:        fail($sformatf("unknown test %s", test_name));

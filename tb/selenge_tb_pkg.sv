@@ -81,4 +81,7 @@ package selenge_tb_pkg;
   localparam int SYMBOLS_PER_BLOCK = 4096;
   localparam int BEATS_PER_BLOCK   = SYMBOLS_PER_BLOCK / SYMBOLS_PER_BEAT;
 
+  // Segments of slow input in test=slow, more than the sixteen lanes
+  localparam int SLOW_SEGMENTS     = 20;
+
 endpackage
