@@ -57,11 +57,11 @@ source $::env(SET_RC_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 
 proc read_extraction {spef} {
-  estimate_parasitics -placement
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
 }
+estimate_parasitics -placement
 read_extraction $::env(ECO_INPUT_SPEF)
 
 # ------------------------------------------------------------------------------
@@ -265,33 +265,6 @@ proc detailed_route_markers {drc_file maze_file {passes 64}} {
   return [marker_count $drc_file]
 }
 
-# Every signal wire is destroyed, the clock tree's too, and the block is
-# routed again. A new global route gives the changed nets their guides, and
-# every other net then gets back the guide that the base route followed. Run
-# 28e's ECO kept the new global route for every net, which moved the setup
-# slack from +10.6 to -52.2 ps and unbalanced the tiles' clock pins by 48 ps.
-proc route_on_guides {block guides changed} {
-  set names {}
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      lappend names [$net getName]
-    }
-  }
-  utl::report "ECO: [destroy_wires $block $names] nets are routed again."
-
-  source $::env(FASTROUTE_TCL)
-  if {[info exists ::env(ECO_GRT_TCL)] && $::env(ECO_GRT_TCL) ne ""} {
-    source $::env(ECO_GRT_TCL)
-  }
-  pin_access
-  global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt \
-    {*}$::env(GLOBAL_ROUTE_ARGS)
-  utl::report "ECO: [restore_guides $block $guides $changed] nets keep the base route's guides."
-
-  return [detailed_route_markers $::env(REPORTS_DIR)/eco_route_drc.rpt \
-            $::env(ECO_RESULTS_DIR)/eco_maze.log]
-}
-
 # ------------------------------------------------------------------------------
 # Repair on the signed-off parasitics
 # ------------------------------------------------------------------------------
@@ -304,7 +277,52 @@ set changed [changed_nets $pins_before [net_pins $block]]
 utl::report "ECO: [llength $changed] nets changed and get new guides."
 
 # ------------------------------------------------------------------------------
-# Route
+# Global route
+# ------------------------------------------------------------------------------
+# Every signal wire is destroyed, the clock tree's too. A new global route
+# gives the changed nets their guides, and every other net gets back the
+# guide that the base route followed, before detailed routing. Run 28e's ECO
+# kept the new global route for every net, which moved the setup slack from
+# +10.6 to -52.2 ps and unbalanced the tiles' clock pins by 48 ps.
+set names {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    lappend names [$net getName]
+  }
+}
+utl::report "ECO: [destroy_wires $block $names] nets are routed again."
+
+source $::env(FASTROUTE_TCL)
+if {[info exists ::env(ECO_GRT_TCL)] && $::env(ECO_GRT_TCL) ne ""} {
+  source $::env(ECO_GRT_TCL)
+}
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt \
+  {*}$::env(GLOBAL_ROUTE_ARGS)
+
+# ------------------------------------------------------------------------------
+# Design repair on the new guides
+# ------------------------------------------------------------------------------
+# Some changed nets follow detours in their new global route that the
+# placement estimate did not see: run 30 left 30 pins over the slew limit,
+# up to 395 ps, on return-bus nets of 38 fF. Design repair therefore runs
+# again with every net estimated from its global route. That estimate reads
+# these nets above their extraction (the stream inputs read 360 to 372 ps at
+# run 28's global route and passed once routed), so this repair takes no
+# margin.
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -violators
+
+set pins_before [net_pins $block]
+repair_design
+global_route -start_incremental
+legalize_around_clock $block
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_repair.rpt
+set changed [concat $changed [changed_nets $pins_before [net_pins $block]]]
+utl::report "ECO: [llength $changed] nets changed in both repairs."
+
+# ------------------------------------------------------------------------------
+# Detailed route
 # ------------------------------------------------------------------------------
 # A detailed route of only the changed nets on the routed database failed
 # three ways: DRT-1231 on an unchanged flop's pin (run 17), 39,427 markers
@@ -313,9 +331,12 @@ utl::report "ECO: [llength $changed] nets changed and get new guides."
 # first pass, segments that the router read as reversed, and a crash
 # (signal 11) after a broken connection on scan_in[19]. The incremental
 # global route gives no guide to a net made before it starts, and inside it
-# setup repair stops with GRT-0703 on a tile pin's net.
-set markers [route_on_guides $block $guides_before $changed]
-utl::report "ECO: route on the base guides, $markers markers."
+# setup repair stops with GRT-0703 on a tile pin's net whose route was read
+# from the database.
+utl::report "ECO: [restore_guides $block $guides_before $changed] nets keep the base route's guides."
+set markers [detailed_route_markers $::env(REPORTS_DIR)/eco_route_drc.rpt \
+               $::env(ECO_RESULTS_DIR)/eco_maze.log]
+utl::report "ECO: detailed route, $markers markers."
 
 # ------------------------------------------------------------------------------
 # Fill and supplies
