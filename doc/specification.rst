@@ -1133,7 +1133,7 @@ because the early clock pin takes 50 ps from the setup side.
 
 The bench is a self-checking top-level testbench written from this
 specification and the Selenge-MAP Interface Specification. It compares every
-LLR with the reference model. The table below gives its eleven runs. Scan
+LLR with the reference model. The table below gives its twelve runs. Scan
 shift is not covered by the bench, and output data is not checked while its
 valid or frame strobe is 0.
 
@@ -1146,7 +1146,10 @@ test=stalls        1, 2, 3  input gaps and llr_ready lows at each phase of a lan
 test=backpressure  8        llr_ready held low until the reorder buffer and sample buffer are full, then a pause
 test=operands      3        update timing, late, full and wrap cases, STATUS bits and their clearing
 test=resets        4, 9     each reset alone and both together at minimum length, mid-traffic and in crossings
-test=ring          5        registers, hop counts, short and long frames, forwarding latency
+test=ring          5        registers, hop counts, short and long frames, forwarding latency, and 20 trials that
+                            set OPD_LATE or OPD_FULL, clear it and read STATUS every four ring_clk cycles
+test=slow          10       one beat every 17 to 24 cycles for 20 segments, on the low-SNR case, so that every
+                            lane waits for the words of its own segment
 test=flush         6        stream ends of each kind, empty flush, the next stream's first segment
 test=saturation    7        largest taps and noise scale, full-scale samples
 =================  =======  ====================================================================================

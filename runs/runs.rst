@@ -78,6 +78,12 @@ Run    Level         Stage                      WNS (ps)      TNS (ns)   Hold   
                      detailed route
 29     selenge_tile  detailed route of run 20   not timed     not timed  not run   not run   0          not kept     top_clock_tree.rst
                      repeated
+30     selenge_top   ECO of run 28 on the base  +2.2          0          -11.5     0         0          not kept     top_eco_guides.rst
+                     guides
+31     selenge_tile  rebuild from placement,    +65.7         0          +13.5     0         0          6,139        top_eco_guides.rst
+                     ECO on the base guides
+32     selenge_top   rebuild from synthesis on  -78.5         -1.48      -50.3     0         0          not kept     top_eco_guides.rst
+                     run 31, detailed route
 =====  ============  =========================  ============  =========  ========  ========  =========  ===========  ==================================
 
 Up to run 8, timing is at global placement with ideal clocks, and the
@@ -106,4 +112,11 @@ to 28c try the tree step on run 27's placed database, with placement
 parasitics. Run 28 is the top rebuilt from synthesis, its timing from the
 extraction that its ECO made after renaming the tile tree's nets; run 28e
 is its ECO. Run 29 repeats run 20's detailed route and gave the same
-database.
+database. Run 30 is the ECO of run 28's routed top with the base route's
+guides kept, in a scratch folder, timed by the project's routed timing at
+the flow's corners; its hold figure is scan shift's at the fast corner, and
+its func hold is -2.5 ps. Run 31 is the tile rebuilt from placement, with
+its figures from its complete sign-off run. Run 32 is the top rebuilt from
+synthesis on run 31's views, before its ECO, with extracted parasitics; its
+hold figure is scan shift's at the fast corner, and its func hold is
+-19.6 ps.
