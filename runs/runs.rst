@@ -82,8 +82,10 @@ Run    Level         Stage                      WNS (ps)      TNS (ns)   Hold   
                      guides
 31     selenge_tile  rebuild from placement,    +65.7         0          +13.5     0         0          6,139        top_eco_guides.rst
                      ECO on the base guides
-32     selenge_top   rebuild from synthesis on  -78.5         -1.48      -50.3     0         0          not kept     top_eco_guides.rst
+32     selenge_top   rebuild from synthesis on  -78.5         -1.48      -58.8     0         0          not kept     top_eco_guides.rst
                      run 31, detailed route
+32e    selenge_top   ECO of run 32 on the base  -4.4          -0.004     -58.0     0         0          not kept     top_eco_guides.rst
+                     guides
 =====  ============  =========================  ============  =========  ========  ========  =========  ===========  ==================================
 
 Up to run 8, timing is at global placement with ideal clocks, and the
@@ -118,5 +120,7 @@ the flow's corners; its hold figure is scan shift's at the fast corner, and
 its func hold is -2.5 ps. Run 31 is the tile rebuilt from placement, with
 its figures from its complete sign-off run. Run 32 is the top rebuilt from
 synthesis on run 31's views, before its ECO, with extracted parasitics; its
-hold figure is scan shift's at the fast corner, and its func hold is
--19.6 ps.
+hold figure is scan shift's at the slow corner, and its func hold is
+-19.6 ps at the fast corner. Run 32e is its ECO, timed by the project's
+routed timing; its hold figure is scan shift's, and its func hold is
++1.4 ps.

@@ -170,11 +170,73 @@ minutes. Before the ECO, the routed timing reads:
     func   slow   setup       -78.5      -1483.9       83
     func   fast   hold        -19.6       -643.9      177
     func   electrical violations 90
-    shift  fast   hold        -50.3      -3005.7      173
-    shift  electrical violations 225
+    shift  slow   hold        -58.8        -86.8       12
+    shift  fast   hold        -53.0       -638.1      167
+    shift  electrical violations 90
 
 The worst setup path ends at an SRAM data input of the LLR reorder
 (gen_bank[0] wdata_in[59], -78.5 ps, an estimate), through an INVx1 that
 drives five loads at 284 ps of slew and a BUFx3 that drives 65; the next
 are the enables of the reorder's clock gates (-52.3 ps) and the feeder's
 arbiter (-38.5 ps). At the same stage run 28 read -52.7 ps and -13.6 ps.
+
+
+7. Run 32e: the ECO of run 32
+=============================
+
+Run 32e is the committed ECO, both design repairs included, on run 32
+(``make top-eco``). The repair and the route, from its log:
+
+::
+
+    worst slack max -78.50
+    worst slack min -19.55
+    [INFO RSZ-0038] Inserted 138 buffers in 132 nets.
+    [INFO RSZ-0032] Inserted 620 hold buffers.
+    worst slack max 10.43
+    worst slack min 10.00
+    ECO: 4831 nets changed and get new guides.
+    [INFO RSZ-0038] Inserted 10 buffers in 10 nets.
+    ECO: 64977 nets keep the base route's guides.
+    ECO: detailed route, 0 markers.
+
+The detailed route converged in 9 passes (34,290, 5,935, 5,088, 437, 49,
+24, 14, 14, 0) in 46 minutes. The project's routed timing on run 32e's
+extraction reads:
+
+::
+
+    func   slow   setup        -4.4         -4.4        1
+    func   slow   hold         20.4          0.0        0
+    func   fast   hold          1.4          0.0        0
+    func   electrical violations 26
+    shift  slow   hold        -58.0        -58.0        1
+    shift  fast   hold        -55.5        -62.9        2
+
+The table compares the two ECOs of the top. Run 28e's figures are from its
+complete sign-off run, run 32e's from the project's routed timing at the
+flow's slow and fast corners; run 32e has had no sign-off run.
+
+=====================================  ===============  ===============
+Figure                                 run 28e          run 32e
+=====================================  ===============  ===============
+setup, worst at SS, func               -52.2 ps (44)    -4.4 ps (1)
+hold, worst at FF, func                -21.2 ps (54)    +1.4 ps
+hold, worst, shift                     -21.2 ps         -58.0 ps (2)
+pins over the slew limit at SS         72               26
+worst slew at SS                       426.7 ps         348.7 ps
+=====================================  ===============  ===============
+
+What is left:
+
+- The one setup miss ends at an SRAM read address (u_feeder/g_bank[2]
+  raddr_in[4]) and is an estimate, since the macro has a typical view only.
+- The shift hold misses are the scan-enable inputs of two feeder clock
+  gates (u_feeder/g_stream[11].g_entry[6] and g_entry[2]); run 30 had one of
+  the same kind (-11.5 ps). The ECO repairs hold in the flow's mode, in which
+  scan_en is free; these paths appear only when the shift mode holds the
+  scan flops' SE pins, so the repair does not see them.
+- 26 pins of the feeder's stream inputs read up to 348.7 ps against 320 ps.
+  The second design repair found 10 pins over the limit on the global-route
+  estimate; these read below it there and above it once routed.
+- No sign-off run, flat timing or own check ran on run 32e in this work.
