@@ -187,7 +187,9 @@ early-top: top-synth
 
 # The top is built on the routed tile's views. The tile's sign-off run goes
 # beside the top's build, and the own checks beside the top's sign-off run,
-# since each pair shares no file. Flat timing follows the top's sign-off run
+# since each pair shares no file. The own checks run three at a time, each in
+# a build folder of its own: one after another they took about 95 minutes,
+# the stalled power alone about 70. Flat timing follows the top's sign-off run
 # in the same sequence: its four sessions beside that run exceeded the
 # machine's memory twice, and the kernel stopped the sign-off run. Both
 # sign-off runs and every own check run even when one fails, and the target
@@ -195,6 +197,7 @@ early-top: top-synth
 SIGNOFF_TILE_VIEWS := build/selenge_tile/views
 SIGNOFF_LOGS       := build/signoff/logs
 OWN_CHECKS         := scan-check xprop-check targets
+OWN_CHECK_JOBS     := 3
 
 # After a change that moves the main figures, SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv, which is then committed.
@@ -215,9 +218,7 @@ signoff:
 	  echo $$? > $(SIGNOFF_LOGS)/selenge_top.status; \
 	  $(MAKE) --no-print-directory flat-sta > $(SIGNOFF_LOGS)/flat-sta.log 2>&1; \
 	  echo $$? > $(SIGNOFF_LOGS)/flat-sta.status ) & \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || status=1; \
-	done; \
+	$(MAKE) --no-print-directory -k -j $(OWN_CHECK_JOBS) $(OWN_CHECKS) || status=1; \
 	wait; \
 	cat $(SIGNOFF_LOGS)/flat-sta.log $(SIGNOFF_LOGS)/selenge_top.log; \
 	[ "$$(cat $(SIGNOFF_LOGS)/flat-sta.status)" = 0 ] || status=1; \
