@@ -162,7 +162,10 @@ def build_harness(folder, threads):
 SUMMARY_LINE = re.compile(r"^STALL_BOUND stalls (\d+) excluded (\d+) open (\d+) worst (\d+) tile (-?\d+) "
                           r"edge (-?\d+) bound (\d+)$")
 TILE_LINE    = re.compile(r"^STALL_TILE (\d+) gates (\d+) worst (\d+) stalls_at_worst (\d+)$")
+CAUSE_LINE   = re.compile(r"^STALL_CAUSE feeder (\d+) reorder (\d+) both (\d+) pause (\d+) none (\d+) "
+                          r"cycles (\d+) edges (\d+)$")
 RESULT_LINE  = re.compile(r"^STALL_RESULT (PASS|FAIL)$")
+CAUSES       = ["feeder", "reorder", "both", "pause", "none"]
 
 
 def run_harness(binary, folder, name, plusargs, period, extra):
@@ -174,6 +177,7 @@ def run_harness(binary, folder, name, plusargs, period, extra):
         raise Unmeasured("harness exit %d, see %s" % (result.returncode, log_path))
     summary = None
     tiles = {}
+    causes = None
     verdict = None
     bench_failed = False
     bench_passed = False
@@ -184,7 +188,7 @@ def run_harness(binary, folder, name, plusargs, period, extra):
             bench_passed = bench_passed or line == "BENCH PASS"
             if not line.startswith("STALL_") or line.startswith("STALL_SETTINGS"):
                 continue
-            for pattern in (SUMMARY_LINE, TILE_LINE, RESULT_LINE):
+            for pattern in (SUMMARY_LINE, TILE_LINE, CAUSE_LINE, RESULT_LINE):
                 match = pattern.match(line)
                 if match:
                     break
@@ -194,24 +198,49 @@ def run_harness(binary, folder, name, plusargs, period, extra):
                 summary = [int(value) for value in match.groups()]
             elif pattern is TILE_LINE:
                 tiles[int(match.group(1))] = [int(value) for value in match.groups()[1:]]
+            elif pattern is CAUSE_LINE:
+                causes = [int(value) for value in match.groups()]
             else:
                 verdict = match.group(1)
-    if summary is None or verdict is None or sorted(tiles) != list(range(TILES)):
+    if summary is None or causes is None or verdict is None or sorted(tiles) != list(range(TILES)):
         raise Unmeasured("incomplete monitor report in %s" % log_path)
+
+    # Causes against stalls judged
+    by_cause = dict(zip(CAUSES, causes[:len(CAUSES)]))
+    if sum(by_cause.values()) != summary[0]:
+        raise Unmeasured("causes read for %d stalls, %d judged, in %s"
+                         % (sum(by_cause.values()), summary[0], log_path))
+
+    # stall_q rises only from a hold, so a stall with none set had its cause misread.
+    if by_cause["none"] > 0:
+        raise Unmeasured("%d stalls with no hold set before stall_q rose, cause not read, in %s"
+                         % (by_cause["none"], log_path))
+
     return {"log": log_path, "stalls": summary[0], "excluded": summary[1], "open": summary[2],
             "worst": summary[3], "tile": summary[4], "edge": summary[5], "tiles": tiles,
+            "causes": by_cause, "stalled_cycles": causes[5], "edges": causes[6],
             "verdict": verdict, "bench": bench_passed and not bench_failed}
 
 
 # ------------------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------------------
-ROW_FORMAT = "%-36s %-22s %-52s %s"
+ROW_FORMAT   = "%-36s %-22s %-52s %s"
+RUN_FORMAT   = "%-22s %3d stalls judged, %d excluded by a reset, %d open at the end, worst %d cycles"
+CAUSE_FORMAT = ("  %-20s %3d feeder_hold only, %d reorder_hold only, %d both, %d pause, %d none, "
+                "%d of %d cycles with stall_q set")
 
 
 def print_row(measured, passed):
     print(ROW_FORMAT % ("stall bound", "within %d cycles" % BOUND_CYCLES, measured,
                         "PASS" if passed else "FAIL"))
+
+
+def print_causes(results):
+    counts = [sum(result["causes"][cause] for result in results) for cause in CAUSES]
+    cycles = sum(result["stalled_cycles"] for result in results)
+    edges = sum(result["edges"] for result in results)
+    print(CAUSE_FORMAT % tuple(["by cause"] + counts + [cycles, edges]))
 
 
 def main():
@@ -256,8 +285,15 @@ def main():
                 if tile[1] == worst)
     passed = stalls > 0 and worst <= BOUND_CYCLES and not unknown
     for name, result in results:
-        print("%-22s %3d stalls judged, %d excluded by a reset, %d open at the end, worst %d cycles"
-              % (name, result["stalls"], result["excluded"], result["open"], result["worst"]))
+        print(RUN_FORMAT % (name, result["stalls"], result["excluded"], result["open"], result["worst"]))
+        print_causes([result])
+
+    # All runs together
+    print(RUN_FORMAT % ("all %d runs" % len(results), stalls,
+                        sum(result["excluded"] for _, result in results),
+                        sum(result["open"] for _, result in results), worst))
+    print_causes([result for _, result in results])
+
     print("tile register cells: %d behind %d clock gates, watched at the gates; running while stalled,"
           " as the specification, section 8.1, allows:"
           % (gated, gates))

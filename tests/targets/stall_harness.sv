@@ -47,6 +47,44 @@ module stall_harness;
   end
 
   // --------------------------------------------------------------------------
+  // Stall causes
+  // --------------------------------------------------------------------------
+  // A stall's cause is the set of stall_ctrl hold inputs in the cycle before
+  // stall_q rose. Each hold is a register on clk, so the value read at the
+  // falling edge before the rise is the one that stall_q took.
+  typedef enum int {
+    CAUSE_FEEDER,
+    CAUSE_REORDER,
+    CAUSE_BOTH,
+    CAUSE_PAUSE,
+    CAUSE_NONE
+  } cause_t;
+
+  cause_t cause_queue    [$];
+  cause_t stall_cause          = CAUSE_NONE;
+  bit     feeder_before        = 1'b0;
+  bit     reorder_before       = 1'b0;
+  bit     pause_before         = 1'b0;
+  int     cause_count    [5]   = '{default: 0};
+  longint stalled_cycles       = 0;
+
+  function automatic cause_t classify(input bit feeder, input bit reorder, input bit pause);
+    if (pause) begin
+      return CAUSE_PAUSE;
+    end
+    if (feeder && reorder) begin
+      return CAUSE_BOTH;
+    end
+    if (feeder) begin
+      return CAUSE_FEEDER;
+    end
+    if (reorder) begin
+      return CAUSE_REORDER;
+    end
+    return CAUSE_NONE;
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Stall records
   // --------------------------------------------------------------------------
   // A stall set at edge E and cleared at edge F holds the edges E+3 to F+2.
@@ -64,13 +102,14 @@ module stall_harness;
   int     tile_worst    [TILES] = '{default: 0};
   int     tile_at_worst [TILES] = '{default: 0};
 
-  task automatic judge(input longint start);
+  task automatic judge(input longint start, input cause_t cause);
     int freeze;
     if (last_reset >= start - 3) begin
       excluded = excluded + 1;
       return;
     end
-    stalls = stalls + 1;
+    stalls             = stalls + 1;
+    cause_count[cause] = cause_count[cause] + 1;
     for (int tile = 0; tile < TILES; tile++) begin
       freeze = (last_pulse[tile] >= start) ? int'(last_pulse[tile] + 1 - start) : 0;
       if (freeze > tile_worst[tile]) begin
@@ -97,19 +136,30 @@ module stall_harness;
       last_reset = edge_count;
     end
 
+    if (stall_now) begin
+      stalled_cycles = stalled_cycles + 1;
+    end
+
     if (stall_now && !stall_before) begin
       stall_start = edge_count;
+      stall_cause = classify(feeder_before, reorder_before, pause_before);
     end
     if (!stall_now && stall_before) begin
       start_queue.push_back(stall_start);
       end_queue.push_back(edge_count + 2);
+      cause_queue.push_back(stall_cause);
     end
     stall_before = stall_now;
 
+    feeder_before  = u_bench.dut.u_stall_ctrl.feeder_hold;
+    reorder_before = u_bench.dut.u_stall_ctrl.reorder_hold;
+    pause_before   = u_bench.dut.u_stall_ctrl.pause;
+
     while (end_queue.size() > 0 && end_queue[0] <= edge_count) begin
-      judge(start_queue[0]);
+      judge(start_queue[0], cause_queue[0]);
       void'(start_queue.pop_front());
       void'(end_queue.pop_front());
+      void'(cause_queue.pop_front());
     end
   end
 
@@ -123,6 +173,9 @@ module stall_harness;
       $display("STALL_TILE %0d gates %0d worst %0d stalls_at_worst %0d", tile, gates_found[tile],
                tile_worst[tile], tile_at_worst[tile]);
     end
+    $display("STALL_CAUSE feeder %0d reorder %0d both %0d pause %0d none %0d cycles %0d edges %0d",
+             cause_count[CAUSE_FEEDER], cause_count[CAUSE_REORDER], cause_count[CAUSE_BOTH],
+             cause_count[CAUSE_PAUSE], cause_count[CAUSE_NONE], stalled_cycles, edge_count);
     $display("STALL_RESULT %s", (stalls > 0 && worst <= bound) ? "PASS" : "FAIL");
   end
 
