@@ -87,42 +87,63 @@ Pattern  Input                                             llr_ready
 ==================
 
 A stall is counted once for each rise of stall_q, as the stall-bound check
-counts it. Its cause is the hold input of stall_ctrl (feeder_hold,
-reorder_hold or pause) that was set in the cycle before stall_q rose. The
-causes were recorded by a probe top that instantiates the bench, as the
-stall-bound harness does, and reads the three hold inputs at every falling
-clk edge. It ran on the RTL of run 28 (commit e5bd453) in Verilator 5.046,
-and its counts of each run equal the stall-bound check's (19, 19 and 27).
-The probe is not part of the repository. The table below gives the count
-of each cause.
+counts it, and only the stalls that the check judges are given a cause.
+Its cause is the set of hold inputs of stall_ctrl (feeder_hold,
+reorder_hold and pause) that were set in the cycle before stall_q rose.
+The stall-bound harness reads the three hold inputs at every falling clk
+edge. The check (``scripts/stall_bound.py``) gives a cause line after each
+run's line and one for all runs together. Each counts the stalls with
+feeder_hold only, reorder_hold only, both, pause (alone or with a hold) and
+none, and the cycles with stall_q set. The check exits as unmeasured when
+a run's causes do not add up to its stalls judged, and when a stall had no
+hold set, because stall_q rises only from a hold.
 
-=============  ===========  ===========  ============  =====  =====  ====================
-Run            feeder_hold  feeder_hold  reorder_hold  pause  total  cycles with stall_q
-               at stream    in pattern                               set
-               start        5
-=============  ===========  ===========  ============  =====  =====  ====================
-stalls seed 1  1            18           0             0      19     730
-stalls seed 2  1            18           0             0      19     733
-stalls seed 3  1            18           8             0      27     855
-seeds 1 to 3   3            54           8             0      65     2,318
-workload       1            0            0             0      1      8
-=============  ===========  ===========  ============  =====  =====  ====================
+The figures come from the stall-bound check on the RTL of commit 6d4dc72,
+in Verilator 5.046. Its RTL is that of run 28. The table below gives the
+count of each cause, and the cycles with stall_q set out of the run's
+cycles.
 
-The stall at stream start comes in every run 89 edges after the bench
-starts, while its first stream is starting and before the restart, and
-lasts 8 to 10 cycles. Each of the 18 stalls of pattern 5 lasts 40 to 42
-cycles. The eight reorder_hold stalls of seed 3 last 9 to 27 cycles: two
-fall in pattern 1 and six in pattern 2. No stall had both holds set while
-it lasted, and none came from pause. The input gaps of patterns 0, 2, 3, 4
-and 6 set feeder_hold in no seed, and the llr_ready lows set reorder_hold
-only in seed 3.
+=============  ================  =================  ====  =====  ====  =====  ====================
+Run            feeder_hold only  reorder_hold only  both  pause  none  total  cycles with stall_q
+                                                                              set
+=============  ================  =================  ====  =====  ====  =====  ====================
+stalls seed 1  19                0                  0     0      0     19     730 of 6,683
+stalls seed 2  19                0                  0     0      0     19     733 of 7,882
+stalls seed 3  19                8                  0     0      0     27     855 of 7,284
+seeds 1 to 3   57                8                  0     0      0     65     2,318 of 21,849
+=============  ================  =================  ====  =====  ====  =====  ====================
 
-The probe's summary lines for seed 3 read:
+The check's report on the three runs reads:
 
 ::
 
-    CAUSE_SUMMARY episodes 27 feeder 19 reorder 8 both 0 pause 0 none 0 open 0
-    CAUSE_CYCLES edges 7284 stalled 855 feeder_hold 737 reorder_hold 118 pause 0
+    test=stalls,seed=1      19 stalls judged, 0 excluded by a reset, 0 open at the end, worst 3 cycles
+      by cause              19 feeder_hold only, 0 reorder_hold only, 0 both, 0 pause, 0 none, 730 of 6683 cycles with stall_q set
+    test=stalls,seed=2      19 stalls judged, 0 excluded by a reset, 0 open at the end, worst 3 cycles
+      by cause              19 feeder_hold only, 0 reorder_hold only, 0 both, 0 pause, 0 none, 733 of 7882 cycles with stall_q set
+    test=stalls,seed=3      27 stalls judged, 0 excluded by a reset, 0 open at the end, worst 3 cycles
+      by cause              19 feeder_hold only, 8 reorder_hold only, 0 both, 0 pause, 0 none, 855 of 7284 cycles with stall_q set
+    all 3 runs              65 stalls judged, 0 excluded by a reset, 0 open at the end, worst 3 cycles
+      by cause              57 feeder_hold only, 8 reorder_hold only, 0 both, 0 pause, 0 none, 2318 of 21849 cycles with stall_q set
+
+Both cause checks were run once on a copy of the harness with a wrong
+cause count. With the reorder_hold stalls left uncounted, the check
+stopped at seed 3 with ``not measured: causes read for 19 stalls, 27
+judged`` and exit 2. With feeder_hold read as always low, it stopped at
+seed 1 with ``not measured: 19 stalls with no hold set before stall_q
+rose, cause not read`` and exit 2.
+
+The 19 feeder_hold stalls of each run fall into two groups. One comes 89
+edges after the bench starts, while the first stream is starting and
+before the restart, and lasts 8 to 10 cycles. The other 18 come in pattern
+5 and last 40 to 42 cycles each. The eight reorder_hold stalls of seed 3
+last 9 to 27 cycles: two fall in pattern 1 and six in pattern 2. No stall
+had both holds set while it lasted. The input gaps of patterns 0, 2, 3, 4
+and 6 set feeder_hold in no seed, and the llr_ready lows set reorder_hold
+only in seed 3. The workload run has one stall, by feeder_hold at stream
+start, of 8 cycles. These edges, lengths and the workload's stall come from
+an earlier probe on the RTL of run 28 (commit e5bd453), whose counts by
+cause equal the check's. The check does not report them.
 
 
 4. Stall bound
@@ -131,7 +152,7 @@ The probe's summary lines for seed 3 read:
 The check builds the bench in Verilator with a probe bound to every clock
 gate, and judges each stall at its end from the last edge that each tile's
 gates passed. Its report in continuous integration, on the RTL of run 28,
-reads:
+reads as below, without the cause lines of section 3:
 
 ::
 
@@ -144,7 +165,7 @@ reads:
 
 In every one of the 65 stalls each tile's gates last passed the second
 edge after stall_q was set, so every tile was frozen at exactly the bound.
-Of the 65, 57 were set by feeder_hold and 8 by reorder_hold.
+Section 3 gives their causes.
 
 
 5. Stalled power
@@ -164,8 +185,8 @@ In run 27e's measurement the four full-load windows lay at edges 1,901 to
 2,416, in pattern 4 (5 gap cycles in every 13, llr_ready low 5 cycles in
 every 11). The four stalled windows, of 40 edges each, began at edges
 2,575, 2,707, 2,839 and 2,972, three edges after the pattern-5 stalls that
-the probe found at edges 2,572, 2,704, 2,836 and 2,969 on the RTL of
-run 28. All four were therefore held by feeder_hold. The check's report
+the earlier probe of section 3 found at edges 2,572, 2,704, 2,836 and 2,969
+on the RTL of run 28. All four were therefore held by feeder_hold. The check's report
 reads:
 
 ::
@@ -196,5 +217,11 @@ macro at the assumed 1.5 mW, so it is an estimate and is not compared here.
   not among the stall-bound check's runs.
 - The activity has no cell delays, so glitch power is left out of both
   kinds of window.
-- The count by cause rests on a probe outside the repository. The
-  stall-bound check reports its stalls without their cause.
+- The stall-bound check counts each stall's cause from the holds in the
+  cycle before stall_q rose, and not while the stall lasts. The stall
+  edges and lengths of sections 3 and 5, and the workload run's stall,
+  rest on an earlier probe that is not in the repository. The check does
+  not run the workload run.
+- The negative test of ``make targets-stall`` damages the monitor and the
+  tile enable, not the cause count. The two cause checks were shown to
+  fail once, on copies of the harness (section 3).
