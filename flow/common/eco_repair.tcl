@@ -180,11 +180,11 @@ proc legalize_around_clock {block} {
 # A register's clock pin over the slew limit gets a buffer of its own beside
 # it. In run 28e the tree builder hung two operand port registers on a branch
 # net of 119 um, whose far end read 106 ps at every corner against 60.
-proc repair_clock_pins {block limit buffer_cell} {
+proc repair_clock_pins {limit buffer_cell} {
   set pins {}
   foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
-    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock]} {
       continue
     }
     set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
@@ -199,7 +199,7 @@ proc repair_clock_pins {block limit buffer_cell} {
     set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins $pin -location $location \
                   -buffer_name clock_pin_buffer -net_name clock_pin]
-    set buffer_inst [$block findInst [get_full_name $buffer]]
+    set buffer_inst [sta::sta_to_db_inst $buffer]
     [[$buffer_inst findITerm Y] getNet] setSigType CLOCK
     lappend ::eco_clock_buffers [$buffer_inst getName]
     utl::report [format "ECO: clock pin %s at %.1f ps gets %s." [get_full_name $pin] $slew [$buffer_inst getName]]
@@ -215,7 +215,7 @@ proc repair_clock_pins {block limit buffer_cell} {
 # delay cell does the work of three or four buffers.
 proc repair_round {} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-  repair_timing -setup -setup_margin 10
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 20
@@ -270,7 +270,7 @@ proc detailed_route_markers {drc_file maze_file {passes 64}} {
 # ------------------------------------------------------------------------------
 set guides_before [net_guides $block]
 set pins_before   [net_pins $block]
-repair_clock_pins $block $::env(ECO_CLOCK_SLEW) $::env(ECO_CLOCK_BUFFER)
+repair_clock_pins $::env(ECO_CLOCK_SLEW) $::env(ECO_CLOCK_BUFFER)
 repair_round
 legalize_around_clock $block
 set changed [changed_nets $pins_before [net_pins $block]]
@@ -306,15 +306,15 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt \
 # Some changed nets follow detours in their new global route that the
 # placement estimate did not see: run 30 left 30 pins over the slew limit,
 # up to 395 ps, on return-bus nets of 38 fF. Design repair therefore runs
-# again with every net estimated from its global route. That estimate reads
-# these nets above their extraction (the stream inputs read 360 to 372 ps at
-# run 28's global route and passed once routed), so this repair takes no
-# margin.
+# again with every net estimated from its global route. In run 32e, with no
+# margin here, 26 pins still read up to 345.8 ps once routed: their nets had
+# moved cells, so they took new routes 20 to 37% longer than the base
+# route's, with more of their wire on M3. This repair keeps a margin.
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -violators
 
 set pins_before [net_pins $block]
-repair_design
+repair_design -slew_margin $::env(ECO_ROUTE_SLEW_MARGIN)
 global_route -start_incremental
 legalize_around_clock $block
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_repair.rpt

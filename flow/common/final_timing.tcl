@@ -44,6 +44,12 @@ if {$mode eq "shift"} {
   unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
   set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
   set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
+
+  # The scan enable is constant in the shift mode, as in sign-off, so its own
+  # paths to the clock gates are not timed. Freed above only for the gates'
+  # sake, it otherwise read a hold miss of 58 ps in run 32e: its ring_clk
+  # budget launched at ring_clk's mean arrival and captured at a clk gate.
+  set_false_path -from [get_ports $::env(SCAN_ENABLE_PORT)]
 }
 
 # ------------------------------------------------------------------------------
