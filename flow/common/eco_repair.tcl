@@ -147,27 +147,47 @@ proc restore_guides {block guides changed} {
   return $restored
 }
 
-# Every cell on a clock net is locked while the others are legalized, so that
-# the tree keeps its pins and its routed wires. The clock buffers that this
-# ECO adds are legalized with the other new cells.
+# Masters of every placed cell, by name
+proc cell_masters {block} {
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# Only the cells that the repair added or resized are legalized: every other
+# cell is locked, and so is every cell on a clock net, so that the tree and
+# the unchanged nets keep their pins, and with them the base route's guides.
+# In run 32e only the clock cells were locked, and legalization moved enough
+# others that 4,862 nets took new routes; 26 of their pins ended over the
+# slew limit on routes 20 to 37% longer than the base route's. The clock
+# buffers that this ECO adds are legalized with the other new cells.
 set ::eco_clock_buffers {}
 
-proc legalize_around_clock {block} {
+proc legalize_new_cells {block masters} {
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED" || [$inst getName] in $::eco_clock_buffers} {
       continue
     }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-        break
+    set name [$inst getName]
+    set kept [expr {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]}]
+    if {!$kept} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+          set kept 1
+          break
+        }
       }
     }
+    if {$kept} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
-  utl::report "ECO: [llength $locked] cells on clock nets are locked."
+  utl::report "ECO: [llength $locked] cells are locked while new and resized cells are legalized."
 
   detailed_placement
   check_placement -verbose
@@ -270,9 +290,10 @@ proc detailed_route_markers {drc_file maze_file {passes 64}} {
 # ------------------------------------------------------------------------------
 set guides_before [net_guides $block]
 set pins_before   [net_pins $block]
+set masters       [cell_masters $block]
 repair_clock_pins $::env(ECO_CLOCK_SLEW) $::env(ECO_CLOCK_BUFFER)
 repair_round
-legalize_around_clock $block
+legalize_new_cells $block $masters
 set changed [changed_nets $pins_before [net_pins $block]]
 utl::report "ECO: [llength $changed] nets changed and get new guides."
 
@@ -314,9 +335,10 @@ estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -violators
 
 set pins_before [net_pins $block]
+set masters     [cell_masters $block]
 repair_design -slew_margin $::env(ECO_ROUTE_SLEW_MARGIN)
 global_route -start_incremental
-legalize_around_clock $block
+legalize_new_cells $block $masters
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_repair.rpt
 set changed [concat $changed [changed_nets $pins_before [net_pins $block]]]
 utl::report "ECO: [llength $changed] nets changed in both repairs."
