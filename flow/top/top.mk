@@ -163,8 +163,9 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_DIGESTS)/final.sha256
 # then design, setup and hold repair on the signed-off parasitics, an
 # incremental global route of the changed nets and a detailed route of every
 # signal net on its guides, then the final report, routed timing and GDS
-# again, in the variant eco beside base. The 20% slew and 10 ps hold margins
-# cover the change from the estimates to the route.
+# again, in the variant eco beside base. The 20% slew, 20 ps setup and 10 ps
+# hold margins cover the change from the estimates to the route, and the
+# second design repair, on the new global route, keeps 10% of slew.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/selenge_top/eco
 TOP_ECO_REPORTS = $(TOP_WORK)/reports/asap7/selenge_top/eco
 
