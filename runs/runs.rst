@@ -86,6 +86,13 @@ Run    Level         Stage                      WNS (ps)      TNS (ns)   Hold   
                      run 31, detailed route
 32e    selenge_top   ECO of run 32 on the base  -4.4          -0.004     -58.0     0         0          not kept     top_eco_guides.rst
                      guides
+33     selenge_tile  make signoff from an       +70.5         0          +14.3     0         0          6,140        top_eco_locked.rst
+                     empty build folder, tile
+                     part
+34     selenge_top   ECO of run 32, new cells   +9.3          0          +5.8      0         0          10,346       top_eco_locked.rst
+                     legalized alone
+34     selenge_tile  ECO of run 31, new cells   +66.3         0          +14.4     0         0          not kept     top_eco_locked.rst
+                     legalized alone
 =====  ============  =========================  ============  =========  ========  ========  =========  ===========  ==================================
 
 Up to run 8, timing is at global placement with ideal clocks, and the
@@ -123,4 +130,9 @@ synthesis on run 31's views, before its ECO, with extracted parasitics; its
 hold figure is scan shift's at the slow corner, and its func hold is
 -19.6 ps at the fast corner. Run 32e is its ECO, timed by the project's
 routed timing; its hold figure is scan shift's, and its func hold is
-+1.4 ps.
++1.4 ps. Run 33 is ``make signoff`` from an empty build
+folder on commit 8db627b, stopped in the top's clock tree step; its tile
+figures are from the tile's sign-off run inside it. Run 34 at the top is
+the ECO that legalizes only new and resized cells, on run 32, with its
+figures from its complete sign-off run; run 34 at the tile is the same ECO
+on run 31, timed by the project's routed timing, in a scratch folder.
