@@ -21,16 +21,16 @@ neither runs the workload run (test=workload).
 
 The latest figures are given in the table below. The stall bound depends
 on the RTL and the bench only. The stalled power was last measured on the
-top of run 27e with the tile of run 20, and not on run 28e. Both are
-measured again in the closing ``make signoff`` run, the stall bound on its
-RTL and the stalled power on its final databases.
+top of run 34 with the tile of run 31. Both are measured again in the
+closing ``make signoff`` run, the stall bound on its RTL and the stalled
+power on its final databases.
 
 =================================  ======================  ======================================  ================================
 Figure                             Specification           Latest                                  Run
 =================================  ======================  ======================================  ================================
 stall bound                        within 3 cycles         3 cycles worst, 65 stalls on each of    continuous integration on the
                                                            the eight tiles                         RTL of run 28, seeds 1 to 3
-standard-cell power while stalled  at most 18% of full     8.7% (20.384 of 234.790 mW)             top run 27e, tile run 20, seed 1
+standard-cell power while stalled  at most 18% of full     8.0% (18.619 of 231.640 mW)             top run 34, tile run 31, seed 1
 =================================  ======================  ======================================  ================================
 
 
@@ -181,23 +181,27 @@ sample beat and more than 1,200 edges after the last reset. OpenSTA reads
 each window's VCD with the final parasitics of both levels at the typical
 corner, and the standard-cell power is the total less the macros and pads.
 
-In run 27e's measurement the four full-load windows lay at edges 1,901 to
+In the measurements on runs 27e and 34 the four full-load windows lay at
+edges 1,901 to
 2,416, in pattern 4 (5 gap cycles in every 13, llr_ready low 5 cycles in
 every 11). The four stalled windows, of 40 edges each, began at edges
 2,575, 2,707, 2,839 and 2,972, three edges after the pattern-5 stalls that
 the earlier probe of section 3 found at edges 2,572, 2,704, 2,836 and 2,969
-on the RTL of run 28. All four were therefore held by feeder_hold. The check's report
-reads:
+on the RTL of run 28. All four were therefore held by feeder_hold. The
+check's report on run 34 with the tile of run 31 reads:
 
 ::
 
-    stalled     20.384 mW (internal 13.036, switching 5.661, leakage 1.686) over 4 windows, 160 cycles
-    full load  234.790 mW (internal 143.826, switching 89.795, leakage 1.169) over 4 windows, 512 cycles
-    standard-cell power while stalled    at most 18% of full    8.7% (20.384 mW stalled, 234.790 mW full)   PASS
-    negative test: tile clock gates held open fail as they must
+    stalled     18.619 mW (internal 11.676, switching 5.272, leakage 1.671) over 4 windows, 160 cycles
+    full load  231.640 mW (internal 141.822, switching 88.661, leakage 1.156) over 4 windows, 512 cycles
+    standard-cell power while stalled    at most 18% of full    8.0% (18.619 mW stalled, 231.640 mW full)            PASS
+
+On run 27e with the tile of run 20 it read 8.7% (20.384 of 234.790 mW),
+and its negative test, with the tile clock gates held open, failed as it
+must.
 
 The full load of this figure is the stall run's own, not the workload
-run's. The power of the sign-off run (281.2 mW at TT on run 28e) comes
+run's. The power of the sign-off run (280.3 mW at TT on run 34) comes
 from test=workload and counts each tile with its own run and each SRAM
 macro at the assumed 1.5 mW, so it is an estimate and is not compared here.
 
@@ -205,8 +209,8 @@ macro at the assumed 1.5 mW, so it is an estimate and is not compared here.
 6. Not run or unchecked
 =======================
 
-- The stalled power was not measured on run 28e. Its latest figure is run
-  27e's, with the tile of run 20.
+- The negative test of the stalled power on run 34 had not ended when
+  this record was written; on run 27e it failed as it must.
 - Both figures come from the stall run, whose case is not the workload's.
   The stalls are inserted into a 64-segment stream with changing operand
   sets, and not into the workload's 96-segment stream on one set.
