@@ -15,17 +15,17 @@ selenge_tile,timed_endpoints,20998
 selenge_tile,wire_length_um,165332
 selenge_top,bench_cycles_per_4096,576
 selenge_top,bench_window,16
-selenge_top,cell_area_um2,10344.2
+selenge_top,cell_area_um2,10345.9
 selenge_top,core_area_um2,115929
 selenge_top,die_area_um2,118911
 selenge_top,excepted_endpoints,46
 selenge_top,exceptions,10
-selenge_top,hold_slack_ns,-0.021204
+selenge_top,hold_slack_ns,0.005778
 selenge_top,max_delays_ns,1.111
 selenge_top,period_ns,1.111
-selenge_top,power_mw,281.209
-selenge_top,setup_slack_ns,-0.052242
+selenge_top,power_mw,280.344
+selenge_top,setup_slack_ns,0.009314
 selenge_top,synth_cells,66461
 selenge_top,throughput_excess_cycles,0
 selenge_top,timed_endpoints,53227
-selenge_top,wire_length_um,611277
+selenge_top,wire_length_um,607815

@@ -183,7 +183,13 @@ Both rows were removed from ``signoff/pending``, and a second complete run
 on the same database renewed the record (``signoff run
 signoff/selenge_top.toml --record``):
 
-The second run had not ended when this record was written.
+::
+
+    figures: bench_window=16 bench_cycles_per_4096=576 synth_cells=66461 die_area_um2=1.1891e+05 core_area_um2=1.1593e+05 cell_area_um2=10346 wire_length_um=6.0781e+05 power_mw=280.34 period_ns=1.111 setup_slack_ns=0.009314 hold_slack_ns=0.005778 timed_endpoints=53227 exceptions=10 excepted_endpoints=46 max_delays_ns=1.111 throughput_excess_cycles=0
+    SIGNOFF PASS selenge_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+This is the first SIGNOFF PASS of the top. It judges run 34's database,
+built in a scratch folder on run 32's base, and not a ``make signoff`` run.
 
 The worst setup path runs from u_llr_reorder/gen_tile[0] store_count[2] to
 a register file's write data pin (u_llr_reorder/gen_bank[0] wdata_in[35]),
@@ -217,8 +223,8 @@ views, and the next ``make signoff`` builds the tile again.
 ===================
 
 The table compares run 32e with run 34 at the top. Run 32e's slack and
-slew come from its sign-off timing group, run 34's from its complete
-sign-off run.
+slew come from its sign-off timing group, run 34's from its second
+complete sign-off run (SIGNOFF PASS).
 
 =====================================  ===============  ===============
 Figure                                 run 32e          run 34
