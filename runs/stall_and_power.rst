@@ -196,9 +196,15 @@ check's report on run 34 with the tile of run 31 reads:
     full load  231.640 mW (internal 141.822, switching 88.661, leakage 1.156) over 4 windows, 512 cycles
     standard-cell power while stalled    at most 18% of full    8.0% (18.619 mW stalled, 231.640 mW full)            PASS
 
-On run 27e with the tile of run 20 it read 8.7% (20.384 of 234.790 mW),
-and its negative test, with the tile clock gates held open, failed as it
-must.
+Its negative test, with the tile clock gates held open, failed as it must:
+
+::
+
+    standard-cell power while stalled    at most 18% of full    60.2% (154.976 mW stalled, 257.376 mW full)          FAIL
+    negative test: tile clock gates held open fail as they must
+
+On run 27e with the tile of run 20 the check read 8.7% (20.384 of
+234.790 mW).
 
 The full load of this figure is the stall run's own, not the workload
 run's. The power of the sign-off run (280.3 mW at TT on run 34) comes
@@ -209,8 +215,6 @@ macro at the assumed 1.5 mW, so it is an estimate and is not compared here.
 6. Not run or unchecked
 =======================
 
-- The negative test of the stalled power on run 34 had not ended when
-  this record was written; on run 27e it failed as it must.
 - Both figures come from the stall run, whose case is not the workload's.
   The stalls are inserted into a 64-segment stream with changing operand
   sets, and not into the workload's 96-segment stream on one set.
