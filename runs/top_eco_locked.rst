@@ -20,7 +20,7 @@ Run    Level         What ran
                      finished
 34     selenge_top   the ECO of this record on run 32's routed top, with the
                      tile of run 31, in a scratch folder; then the project's
-                     routed timing and a complete sign-off run
+                     routed timing and two complete sign-off runs
 34     selenge_tile  the same ECO on run 31's routed tile, in a scratch folder
 =====  ============  ===========================================================
 
