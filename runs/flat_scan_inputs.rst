@@ -11,8 +11,8 @@ Run record: flat timing of the scan inputs into tile 2
 
 This record reads why flat timing of run 34's top with run 31's tile misses
 func setup on the four scan inputs of tile 2, while the top's own sign-off
-run passes them. No flow run was made for it. Three analyses ran on the
-databases of those runs:
+run passes them. No new database was made for it. Four analyses ran on
+the databases of those runs:
 
 - ``make flat-sta`` on runs 31 and 34 (its func reports at SS and FF);
 - OpenSTA (``openroad -no_init``, one thread) on the top's sign-off
@@ -20,6 +20,9 @@ databases of those runs:
   libraries, the tile's slow view and both top SDCs in func mode:
   ``report_checks -through`` each tile 2 scan input, and the same for tiles
   0, 1 and 5; an odb query of the tile tree's buffer locations;
+- global routing of run 32's tree database in a scratch folder (``make
+  do-5_1_grt`` on 3 threads), once as committed and once with an explicit
+  clock layer range, and a read of the tile tree nets' guides;
 - OpenSTA on the tile's routed database of run 31 with its extracted
   parasitics at SS and the tile's SDC as the views are written (func mode,
   no port drivers, zero source latency): the path from scan_in[2] at five
@@ -76,9 +79,13 @@ output takes 107.2 ps to the west and 66.7 ps to the east. The routing is
 not symmetric: the root net leaves the root upwards to y 181.9 um and runs
 54.8 um west on M2 there, and the west half net has 42.6 fF of
 capacitance against the east half net's 30.8 fF (SS extraction). The
-top's clock nets have M4 as their lowest layer in global routing; whether
-these nets got that range, and which router put the run on M2, was not
-read. The tiles' registers therefore meet the
+M2 run is already in the global route's guide. The top's clock nets have
+M4 as their lowest layer in global routing (the database holds M4 to M7 for
+clock nets). Global routing of run 32's tree database again, in a scratch
+folder on 3 threads, gave a guide file identical to run 32's; with an
+explicit ``set_routing_layers -clock M4-M7`` before it, the guide of this
+net was the same again. Why the router leaves this net on M2 was not found.
+The tiles' registers therefore meet the
 specification's ±10 ps against the top's registers (clocking section,
 budgets) in the west half and miss it by about 50 ps in the east half.
 
@@ -148,7 +155,7 @@ been built or judged yet.
 7. What was not run
 ===================
 
-No flow run, sign-off run or own check was made for this record. The
-figures are from runs 31 and 34; ``make signoff`` from an empty build folder
+No flow run beyond the two global routes of section 3, no sign-off run
+and no own check was made for this record. The figures are from runs 31 and 34; ``make signoff`` from an empty build folder
 rebuilds both levels, and its flat timing is given in its own record. The
 9.8 ps rest of section 4 is not divided between its parts.
