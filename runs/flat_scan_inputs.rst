@@ -55,9 +55,11 @@ top's timing. Three causes add up, given in the next sections.
 
 Flat timing reports each tile's clock pin and its registers' mean clock
 arrival against the top's registers. The four tiles of the east half (2, 3,
-6, 7) are clocked about 55 ps before the four of the west half at SS, and
-about 60 ps before the top's registers. The table gives the figures of run
-34 at SS; at FF the east tiles' pins are 46 to 64 ps before the west ones'.
+6, 7) are clocked 61.3 ps before the four of the west half at SS (mean of
+the clock pins), and their registers 60.3 ps before the top's registers on
+average. The table gives the figures of run 34 at SS; at FF the mean of the
+east tiles' pins is 54.1 ps before the west ones', and single pins differ
+by 44.5 to 66.7 ps.
 
 ======  ===============  ===============  =====================
 Tile    Clock pin (SS)   Mean register    Against the top (SS)
@@ -144,6 +146,12 @@ been built or judged yet.
 - Tile tree balance: the ECO measures the arrival at the eight tile clock
   pins on the routed extraction and puts the difference between the halves
   as delay cells ahead of the early half buffer, so that both halves match.
+  By the top's own timing of run 34 (``report_checks -from`` and ``-to``
+  each tile instance), that delay spends the hold margin into the east
+  tiles, 92.7 to 111.1 ps at FF against an imbalance of 54.1 ps there,
+  and the setup margin from them, 146.8 to 284.4 ps at SS. The hold margin
+  from the east tiles (26.3 to 49.5 ps at FF) and the setup margin into them
+  grow by the same delay.
 - View slew: write the views with ``set_input_transition -max`` at a slew
   that the top must meet and ``-min`` at zero, and give each tile input that
   slew as its ``max_transition``, so that the top's repair buffers the wire
