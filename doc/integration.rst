@@ -21,43 +21,48 @@ design in the Selenge-MAP Specification.
 ========
 
 ``make views`` writes the hand-off views of both levels to ``build/views/``
-from the signed databases, which are the 6_final files of each level's ECO
+from the final databases, which are the 6_final files of each level's ECO
 variant in ``build/`` (``make signoff`` builds them, and ``make tile-views``
 and ``make top-eco`` build them alone). The tile's LEF and Liberty views are
 those that ``make tile-views`` writes for the top's own build. The views are
-listed in the table below. They are built from whichever signed databases
-are in ``build/``, and the sizes and counts in the table came from run 28e of
-the top and run 20 of the tile.
+listed in the table below. They are built from whichever final databases
+are in ``build/``, and the sizes and counts in the table came from release
+1.0, run 35 of both levels (run 35e is the top's ECO), where ``make views``
+passed every check.
 
 ======================  ==================================================  ========  ====
 File                    Content                                             Size      Run
 ======================  ==================================================  ========  ====
-selenge_top.gds         layout of the top with the eight tiles merged, the  187.8 MB  28e
+selenge_top.gds         layout of the top with the eight tiles merged, the  187.7 MB  35e
                         twelve SRAM macros as empty cells
-selenge_top.lef         outline of 388.368 × 306.180 um, 287 signal pins,   19.6 MB   28e
+selenge_top.lef         outline of 388.368 × 306.180 um, 287 signal pins,   19.3 MB   35e
                         obstructions on M1 to M8 over the core, VDD and
                         VSS pins on 64 M9 straps each
-selenge_tile.lef        outline of 88.56 × 120.96 um, 152 signal pins on    1.9 MB    20
+selenge_tile.lef        outline of 88.56 × 120.96 um, 152 signal pins on    1.9 MB    35
                         the lower edge, obstructions on M1 to M6, supply
                         pins on M6
-selenge_top_slow.lib    timing model of the top's ports at the slow corner  237 kB    28e
-selenge_top_fast.lib    timing model of the top's ports at the fast corner  236 kB    28e
-selenge_tile_slow.lib   timing model of the tile's ports at the slow        104 kB    20
+selenge_top_slow.lib    timing model of the top's ports at the slow corner  237 kB    35e
+selenge_top_fast.lib    timing model of the top's ports at the fast corner  236 kB    35e
+selenge_tile_slow.lib   timing model of the tile's ports at the slow        104 kB    35
                         corner
-selenge_tile_fast.lib   timing model of the tile's ports at the fast        104 kB    20
+selenge_tile_fast.lib   timing model of the tile's ports at the fast        104 kB    35
                         corner
-selenge_top.v           gate-level netlist of the top, 11,850 scan flops    17.9 MB   28e
+selenge_top.v           gate-level netlist of the top, 11,850 scan flops    17.9 MB   35e
                         and 37 scan chains (32 of them through the tiles)
-selenge_tile.v          gate-level netlist of the tile, 5,199 scan flops    8.9 MB    20
+selenge_tile.v          gate-level netlist of the tile, 5,199 scan flops    8.8 MB    35
                         and 4 scan chains
-selenge_top.spef        parasitics of the top's 70,087 nets                 138.6 MB  28e
-selenge_tile.spef       parasitics of the tile's 45,530 nets, for each of   63.1 MB   20
+selenge_top.spef        parasitics of the top's 70,102 nets                 138.5 MB  35e
+selenge_tile.spef       parasitics of the tile's 44,439 nets, for each of   63.2 MB   35
                         the eight instances
-selenge_top_func.sdc    constraints of the top in the functional mode       144 kB    28e
-selenge_top_shift.sdc   constraints of the top in scan shift                140 kB    28e
-selenge_tile_func.sdc   constraints of the tile in the functional mode      73 kB     20
-selenge_tile_shift.sdc  constraints of the tile in scan shift               64 kB     20
+selenge_top_func.sdc    constraints of the top in the functional mode       145 kB    35e
+selenge_top_shift.sdc   constraints of the top in scan shift                141 kB    35e
+selenge_tile_func.sdc   constraints of the tile in the functional mode      65 kB     35
+selenge_tile_shift.sdc  constraints of the tile in scan shift               64 kB     35
 ======================  ==================================================  ========  ====
+
+The top of release 1.0 is not signed off (setup -11.9 ps at SS on one clock
+gate enable, two pins over the slew limit), so its views describe a block
+that misses these two figures; the README's release section gives them.
 
 The kit's fakeregfile_128x64 macro has a LEF and a typical Liberty view but
 no layout, so its twelve cells in the GDS are empty, and the GDS needs the
@@ -138,8 +143,8 @@ transfers after a reset is given in the Selenge-MAP Specification, section
 
 The block is built with windows of W = 16 symbols. It sustains 4,096
 symbols every 2·(256 + 2W) = 576 cycles, which the bench's workload run
-(test=workload) measured in the sign-off runs of the tile (run 20) and the
-top (run 28e). At 0.9 GHz this is 6.40 Gsymbol/s, which covers the
+(test=workload) measured in the sign-off runs of both levels in release 1.0
+(run 35). At 0.9 GHz this is 6.40 Gsymbol/s, which covers the
 5.6 Gsymbol/s of one dimension with 14.3% margin. The block reaches this
 rate when the equalizer offers a sample beat in at least 0.889 of the
 cycles (512 beats in 576) and the decoder takes LLR beats at the same
@@ -160,17 +165,16 @@ CONTROL.FLUSH reads 0.
 ============
 
 The outline follows the tile's size. It was planned at about 330 × 255 um,
-and it is 388.4 × 306.2 um as built (run 28e, on the tile of run 20). The
-LEF view gives the final figure. Samples enter on the west edge and LLRs
-leave on the east edge, both on M6 within the central 56 um of the height
-(125.5 to 180.7 um in run 28e). All other pins, including the clocks, resets, operand port, register ring and
+and it is 388.4 × 306.2 um as built (run 35). The LEF view gives the final
+figure. Samples enter on the west edge and LLRs leave on the east edge,
+both on M6 within the central 56 um of the height (125.5 to 180.7 um in
+run 35). All other pins, including the clocks, resets, operand port, register ring and
 the 37 scan port pairs, lie on the south edge on M7.
 
 The block routes signals up to M7. M8 and M9 carry only the block's power
 grid, and the parent routes nothing over the block on these layers. Power
 enters from bumps at a pitch of 50 um for each rail, through feed points on
-the M9 straps. From those feed points the block's static IR drop is 0.39% in
-the tile (run 20) and 1.91% in the top (on VSS, run 27e), at most 2.3%
-together against the 3% allowed for each rail, and run 28e passes the top's
-share of 2.0%. The top's figure is an estimate, because each SRAM macro is
+the M9 straps. From those feed points the block's static IR drop is 0.35% in
+the tile and 1.90% in the top (run 35), at most 2.3% together against the
+3% allowed for each rail, and the top passes its share of 2.0%. The top's figure is an estimate, because each SRAM macro is
 assumed to draw 1.5 mW. The parent's drop adds to it.

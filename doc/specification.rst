@@ -427,7 +427,8 @@ sync_2ff         two-flop synchronizer
 ===============  =========================================================================
 
 The first estimate of the top's own logic was 16,000 cells. Its complete
-synthesis at WINDOW 16 gives the counts in the table below (run 28), and the
+synthesis at WINDOW 16 gives the counts in the table below (runs 28 and 35
+alike), and the
 planned size of the top is 66,000 cells. Most of the cells are in the
 feeder's 32 lane streams, each with a word buffer and a sample queue, and in
 the reorder's queues for each tile. The counts exclude the eight tiles and the
@@ -997,7 +998,8 @@ register file clocks   24 pins on 12     one buffer beside each macro's clock pi
 The boundary registers are the top's registers that drive a tile's inputs or
 load its outputs, directly or through buffers. The tile's insertion delay is
 the rising max_clock_tree_path arc of its timing view, 280 ps at SS and 170 ps
-at FF for the tile of run 20. It lies within about 5 ps of that routed tile's
+at FF for the tile of run 20, and 279.9 ps and 169.8 ps for that of run 35.
+It lies within about 5 ps of that routed tile's
 mean register arrival, from which the tile's port budgets count. The tile's own
 tree does not pass through the top, so the delay that matches it must sit in
 the top's branches behind the spine root. The top's tree is built first, and

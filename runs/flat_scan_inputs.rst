@@ -160,7 +160,18 @@ been built or judged yet.
   takes most of the 100.4 ps of the modelled driver off the path.
 
 
-7. What was not run
+7. Run 35
+=========
+
+Release 1.0 (run 35, Run record: release 1.0 (run 35)) rebuilt both levels
+from an empty build folder on the same flow. Its flat timing shows the same
+class: scan_in[10] and scan_in[11] miss by 7.7 ps and 6.5 ps into tile 2,
+and the four east tiles' registers are clocked 50.2 to 52.7 ps before the
+top's registers, the west ones within -3.6 and +14.3 ps. None of the fixes
+of section 6 was in that run.
+
+
+8. What was not run
 ===================
 
 No flow run beyond the two global routes of section 3, no sign-off run

@@ -93,6 +93,13 @@ Run    Level         Stage                      WNS (ps)      TNS (ns)   Hold   
                      legalized alone
 34     selenge_tile  ECO of run 31, new cells   +66.3         0          +14.4     0         0          not kept     top_eco_locked.rst
                      legalized alone
+35     selenge_tile  make signoff from an       +70.3         0          +14.3     0         0          6,140        release_1_0.rst
+                     empty build folder,
+                     release 1.0
+35     selenge_top   rebuild from synthesis on  -48.4         -0.92      -6.5      0         0          not kept     release_1_0.rst
+                     run 35's views, before
+                     its ECO
+35e    selenge_top   ECO of run 35              -11.9         -0.012     +1.4      0         0          10,365       release_1_0.rst
 =====  ============  =========================  ============  =========  ========  ========  =========  ===========  ==================================
 
 Up to run 8, timing is at global placement with ideal clocks, and the
@@ -136,3 +143,7 @@ figures are from the tile's sign-off run inside it. Run 34 at the top is
 the ECO that legalizes only new and resized cells, on run 32, with its
 figures from its complete sign-off run; run 34 at the tile is the same ECO
 on run 31, timed by the project's routed timing, in a scratch folder.
+Run 35 is release 1.0: ``make signoff`` from an empty build folder on
+commit 70ea96a, with the tile's figures from its sign-off run, the top's
+base from the flow's routed timing and run 35e from the top's sign-off
+run.

@@ -20,17 +20,16 @@ take their runs from the bench list of the top's design description, so
 neither runs the workload run (test=workload).
 
 The latest figures are given in the table below. The stall bound depends
-on the RTL and the bench only. The stalled power was last measured on the
-top of run 34 with the tile of run 31. Both are measured again in the
-closing ``make signoff`` run, the stall bound on its RTL and the stalled
-power on its final databases.
+on the RTL and the bench only. Both were measured in release 1.0 (run 35),
+the stall bound on its RTL and the stalled power on its final databases of
+both levels.
 
 =================================  ======================  ======================================  ================================
 Figure                             Specification           Latest                                  Run
 =================================  ======================  ======================================  ================================
-stall bound                        within 3 cycles         3 cycles worst, 65 stalls on each of    continuous integration on the
-                                                           the eight tiles                         RTL of run 28, seeds 1 to 3
-standard-cell power while stalled  at most 18% of full     8.0% (18.619 of 231.640 mW)             top run 34, tile run 31, seed 1
+stall bound                        within 3 cycles         3 cycles worst, 65 stalls on each of    run 35 and continuous
+                                                           the eight tiles                         integration, seeds 1 to 3
+standard-cell power while stalled  at most 18% of full     8.1% (18.760 of 231.789 mW)             run 35, both levels, seed 1
 =================================  ======================  ======================================  ================================
 
 
@@ -181,33 +180,34 @@ sample beat and more than 1,200 edges after the last reset. OpenSTA reads
 each window's VCD with the final parasitics of both levels at the typical
 corner, and the standard-cell power is the total less the macros and pads.
 
-In the measurements on runs 27e and 34 the four full-load windows lay at
+In the measurements on runs 27e, 34 and 35 the four full-load windows lay at
 edges 1,901 to
 2,416, in pattern 4 (5 gap cycles in every 13, llr_ready low 5 cycles in
 every 11). The four stalled windows, of 40 edges each, began at edges
 2,575, 2,707, 2,839 and 2,972, three edges after the pattern-5 stalls that
 the earlier probe of section 3 found at edges 2,572, 2,704, 2,836 and 2,969
 on the RTL of run 28. All four were therefore held by feeder_hold. The
-check's report on run 34 with the tile of run 31 reads:
+check's report in run 35 reads:
 
 ::
 
-    stalled     18.619 mW (internal 11.676, switching 5.272, leakage 1.671) over 4 windows, 160 cycles
-    full load  231.640 mW (internal 141.822, switching 88.661, leakage 1.156) over 4 windows, 512 cycles
-    standard-cell power while stalled    at most 18% of full    8.0% (18.619 mW stalled, 231.640 mW full)            PASS
+    stalled     18.760 mW (internal 11.737, switching 5.353, leakage 1.671) over 4 windows, 160 cycles
+    full load  231.789 mW (internal 141.863, switching 88.770, leakage 1.156) over 4 windows, 512 cycles
+    standard-cell power while stalled    at most 18% of full    8.1% (18.760 mW stalled, 231.789 mW full)            PASS
 
 Its negative test, with the tile clock gates held open, failed as it must:
 
 ::
 
-    standard-cell power while stalled    at most 18% of full    60.2% (154.976 mW stalled, 257.376 mW full)          FAIL
+    standard-cell power while stalled    at most 18% of full    60.2% (155.137 mW stalled, 257.531 mW full)          FAIL
     negative test: tile clock gates held open fail as they must
 
-On run 27e with the tile of run 20 the check read 8.7% (20.384 of
-234.790 mW).
+On run 34 with the tile of run 31 the check read 8.0% (18.619 of
+231.640 mW), with 60.2% in its negative test, and on run 27e with the tile
+of run 20 8.7% (20.384 of 234.790 mW).
 
 The full load of this figure is the stall run's own, not the workload
-run's. The power of the sign-off run (280.3 mW at TT on run 34) comes
+run's. The power of the sign-off run (280.5 mW at TT in run 35) comes
 from test=workload and counts each tile with its own run and each SRAM
 macro at the assumed 1.5 mW, so it is an estimate and is not compared here.
 
