@@ -126,6 +126,10 @@ export PLACE_DENSITY_LB_ADDON = 0.15
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# Global placement pulls the input port buffers toward their loads; they go
+# back to their pins before design repair.
+export PRE_RESIZE_TCL         = $(TOP_DIR)/port_buffers.tcl
+
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
@@ -161,7 +165,8 @@ export HOLD_SLACK_MARGIN  = 5
 # Global route
 # ----------------------------------------------------------------------------
 
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/grt_pre.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(TOP_DIR)/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/grt_post.tcl
 
 # ----------------------------------------------------------------------------
 # Final report

@@ -39,9 +39,9 @@ set_global_routing_layer_adjustment M7 0.10
 # Repair at this stage
 # ----------------------------------------------------------------------------
 
-# The stage's hold repair stopped converging: 660 passes added 578 buffers and
-# left u_feeder/fd_rev[19] SI at -20.1 ps. The stage therefore skips its
-# repair, and the ECO stage repairs design and hold on extracted parasitics.
+# The stage's own repair is skipped, because it repairs hold as well, and
+# hold is left to the ECO on the extracted parasitics. grt_post.tcl repairs
+# slew, capacitance and setup on the global route's estimate instead.
 set ::env(SKIP_INCREMENTAL_REPAIR) 1
 
 # ----------------------------------------------------------------------------

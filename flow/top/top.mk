@@ -57,9 +57,10 @@ TOP_FLOORPLAN_INPUTS = $(TOP_RESULTS)/1_2_yosys.v \
 
 TOP_PLACE_INPUTS = flow/common/scan_stitch.tcl
 
-TOP_CTS_INPUTS   = flow/top/cts_pre.tcl flow/top/cts_post.tcl flow/top/clock_sinks.tcl
+TOP_CTS_INPUTS   = flow/top/port_buffers.tcl \
+                   flow/top/cts_pre.tcl flow/top/cts_post.tcl flow/top/clock_sinks.tcl
 
-TOP_GRT_INPUTS   = flow/top/grt_pre.tcl
+TOP_GRT_INPUTS   = flow/top/grt_pre.tcl flow/top/grt_post.tcl
 
 TOP_ROUTE_INPUTS =
 

@@ -1,0 +1,72 @@
+# ============================================================================
+# grt_post.tcl : design and setup repair on global-route parasitics
+# ============================================================================
+
+# The stage's own repair is skipped (grt_pre.tcl), because it repairs hold
+# as well; hold stays with the ECO on the extracted parasitics. This hook
+# repairs slew, capacitance and setup on the global route's estimate, so that
+# the base route leaves the ECO only hold and a few paths.
+
+# ----------------------------------------------------------------------------
+# Figures before the repair
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+
+utl::report "GRT repair: before"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# ----------------------------------------------------------------------------
+# Design repair
+# ----------------------------------------------------------------------------
+
+# The detailed route makes a net's wire longer than its global route where it
+# detours, and in run 35 two far loads of a return-bus select read 3.8% over
+# the slew limit after a repair with a 10% margin. The margins here are 20%
+# on slew and 10% on capacitance, as in the ECO's first repair. A buffer that
+# placement left 43 um from the nearest of its loads drove that net; the wire
+# length bound makes repair split such a wire at its loads.
+set grt_repair_slew_margin  20
+set grt_repair_cap_margin   10
+set grt_repair_wire_length  60
+
+repair_design -slew_margin $grt_repair_slew_margin -cap_margin $grt_repair_cap_margin \
+  -max_wire_length $grt_repair_wire_length -verbose
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+
+# ----------------------------------------------------------------------------
+# Setup repair
+# ----------------------------------------------------------------------------
+
+# Setup is repaired with 20 ps of margin for the change from the global
+# route's estimate to the extraction.
+set grt_repair_setup_margin 20
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $grt_repair_setup_margin -verbose
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+
+# ----------------------------------------------------------------------------
+# Figures after the repair
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+
+utl::report "GRT repair: after"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# The detailed route reads the guides from the database; the guide file is
+# written again so that it matches them.
+write_guides $::env(RESULTS_DIR)/route.guide
