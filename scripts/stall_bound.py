@@ -49,6 +49,11 @@ class Unmeasured(Exception):
     pass
 
 
+# The causes read do not account for every judged stall.
+class CauseMiss(Unmeasured):
+    pass
+
+
 def run(command, log_path):
     with open(log_path, "w") as log:
         result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, cwd=ROOT)
@@ -208,13 +213,13 @@ def run_harness(binary, folder, name, plusargs, period, extra):
     # Causes against stalls judged
     by_cause = dict(zip(CAUSES, causes[:len(CAUSES)]))
     if sum(by_cause.values()) != summary[0]:
-        raise Unmeasured("causes read for %d stalls, %d judged, in %s"
-                         % (sum(by_cause.values()), summary[0], log_path))
+        raise CauseMiss("causes read for %d stalls, %d judged, in %s"
+                        % (sum(by_cause.values()), summary[0], log_path))
 
     # stall_q rises only from a hold, so a stall with none set had its cause misread.
     if by_cause["none"] > 0:
-        raise Unmeasured("%d stalls with no hold set before stall_q rose, cause not read, in %s"
-                         % (by_cause["none"], log_path))
+        raise CauseMiss("%d stalls with no hold set before stall_q rose, cause not read, in %s"
+                        % (by_cause["none"], log_path))
 
     return {"log": log_path, "stalls": summary[0], "excluded": summary[1], "open": summary[2],
             "worst": summary[3], "tile": summary[4], "edge": summary[5], "tiles": tiles,
@@ -305,7 +310,8 @@ def main():
     return EXIT_PASS if passed else EXIT_MISS
 
 
-# A tighter monitor and a late enable must each be seen to fail.
+# A tighter monitor and a late enable must each fail the bound, and a cause
+# reading that misses feeder_hold must fail the cause count.
 def negative(binary, folder, plusargs, period):
     cases = [("threshold_2", ["+stall_bound=2"], "monitor threshold of 2 cycles"),
              ("delayed_enable", ["+stall_bound=%d" % BOUND_CYCLES, "+delay_enable"],
@@ -316,10 +322,21 @@ def negative(binary, folder, plusargs, period):
         print("negative test, %s: worst %d cycles over %d stalls, monitor %s"
               % (label, result["worst"], result["stalls"], result["verdict"]))
         failed_as_expected = failed_as_expected and result["verdict"] == "FAIL" and result["stalls"] > 0
+
+    # Cause count
+    label = "feeder_hold read as 0 by the cause count"
+    try:
+        result = run_harness(binary, folder, "negative_hidden_feeder_hold", plusargs, period,
+                             ["+stall_bound=%d" % BOUND_CYCLES, "+hide_feeder_hold"])
+        print("negative test, %s: causes read for all %d stalls" % (label, result["stalls"]))
+        failed_as_expected = False
+    except CauseMiss as fault:
+        print("negative test, %s: cause count failed, %s" % (label, fault))
+
     if not failed_as_expected:
         print_row("a negative test passed, so the check is broken", False)
         return EXIT_MISS
-    print("negative test: both fail as they must")
+    print("negative test: all three fail as they must")
     return EXIT_PASS
 
 

@@ -19,13 +19,16 @@ module stall_harness;
   // --------------------------------------------------------------------------
   int bound;
   bit delay_enable;
+  bit hide_feeder_hold;
 
   initial begin
     if (!$value$plusargs("stall_bound=%d", bound)) begin
       bound = 3;
     end
-    delay_enable = $test$plusargs("delay_enable");
-    $display("STALL_SETTINGS bound %0d delay_enable %0d", bound, delay_enable);
+    delay_enable     = $test$plusargs("delay_enable");
+    hide_feeder_hold = $test$plusargs("hide_feeder_hold");
+    $display("STALL_SETTINGS bound %0d delay_enable %0d hide_feeder_hold %0d", bound, delay_enable,
+             hide_feeder_hold);
   end
 
   // --------------------------------------------------------------------------
@@ -151,7 +154,9 @@ module stall_harness;
     end
     stall_before = stall_now;
 
-    feeder_before  = u_bench.dut.u_stall_ctrl.feeder_hold;
+    // For the negative test feeder_hold is read as 0, so that the stalls it
+    // sets are counted with no cause and the cause count must fail.
+    feeder_before  = u_bench.dut.u_stall_ctrl.feeder_hold && !hide_feeder_hold;
     reorder_before = u_bench.dut.u_stall_ctrl.reorder_hold;
     pause_before   = u_bench.dut.u_stall_ctrl.pause;
 
