@@ -46,17 +46,38 @@ if {$routed} {
 set_clock_latency -source 0 [all_clocks]
 
 # ------------------------------------------------------------------------------
+# Input slew
+# ------------------------------------------------------------------------------
+# The data inputs are the signal inputs that are no clock's source port.
+set data_inputs [all_inputs -no_clocks]
+
+# The data inputs' setup checks are taken at the slew that the view then
+# sets as their limit, and their hold checks at an ideal edge, so that the
+# parent's timing holds for every slew within the limit. An INVx1 within
+# 15 um of a tile pin gave at most 74.3 ps at SS in run 35's top.
+set data_slew_limit 80
+set_input_transition -max $data_slew_limit $data_inputs
+set_input_transition -min 0                $data_inputs
+
+# ------------------------------------------------------------------------------
 # Timing view
 # ------------------------------------------------------------------------------
 set lib_file $out_dir/${design}_$corner.lib
 write_timing_model -library_name ${design}_$corner -cell_name $design \
   $lib_file
 
-# Input slew limit
-# The model's input checks are scalars and it sets no slew limit, so the top
-# timed a 344 ps slew at a tile pin as if it were ideal. Each input but the
-# clock takes the kit's cell limit, so that the top's repair buffers the wire.
-set input_slew_limit 320
+# Input slew limits
+# The model sets no slew limit, so each data input, and the bus that holds
+# it, gets the limit written after its direction. Clock and supply pins get
+# none.
+set slew_limits [dict create]
+foreach port $data_inputs {
+  set name [get_full_name $port]
+  dict set slew_limits $name $data_slew_limit
+  regsub {\[[0-9]+\]$} $name {} bus_name
+  dict set slew_limits $bus_name $data_slew_limit
+}
+
 set channel [open $lib_file r]
 set lines [split [read $channel] "\n"]
 close $channel
@@ -65,9 +86,9 @@ set limited {}
 set pin_name ""
 foreach line $lines {
   lappend limited $line
-  regexp {^\s*pin\("([^"]+)"\)} $line -> pin_name
-  if {[regexp {^(\s*)direction : input;} $line -> indent] && $pin_name ne "clk"} {
-    lappend limited "${indent}max_transition : $input_slew_limit;"
+  regexp {^\s*(?:pin|bus)\("([^"]+)"\)} $line -> pin_name
+  if {[regexp {^(\s*)direction : input;} $line -> indent] && [dict exists $slew_limits $pin_name]} {
+    lappend limited "${indent}max_transition : [dict get $slew_limits $pin_name];"
   }
 }
 
