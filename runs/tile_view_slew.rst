@@ -128,7 +128,7 @@ run_en        -43.5 / -53.8 ps        -18.4 / -28.0 ps        87.0 / 102.7
 Over all 126 inputs the later setup check rose by 24.7 to 26.1 ps at SS,
 14.7 to 26.3 ps at FF and 20.2 to 27.2 ps at TT. Every data input and its
 bus now has ``max_transition : 80``. VDD and VSS, which had 320 ps, have no
-limit, and clk has none, as before.
+limit.
 
 In the top's own timing of run 35e at SS with the new slow view, the setup
 slack into tile 2's scan_in[2] falls from +36.7 ps to +11.4 ps, and into
@@ -142,7 +142,37 @@ The top's hand-off view is written by the same script. Its slow view of run
 25.9 ps (mean 23.2 ps over 155 inputs), with the hold checks unchanged.
 
 
-6. What was not run
+6. Clock pins
+=============
+
+write_views.tcl gave every input but one named clk the data limit, so the
+top's hand-off view gave ring_clk 320 ps, and a clock pin could be handed a
+slower edge than the block's own registers may see. The clock inputs are
+now the source ports of the SDC's clocks (clk at the tile, clk and ring_clk
+at the top), and each gets 60 ps. The SDC sets no slew limit on clock
+paths, so the figure that binds a clock is the sign-off clocks check's,
+which holds every register clock pin to 60 ps at TT in ASAP7
+(``signoff help timing``). The views of all three corners carry it, which
+is stricter than the check at SS. The table gives the limits before and
+after the change.
+
+====================  ==================  ==================
+Pins                  Before              After
+====================  ==================  ==================
+clk, tile and top     none                60 ps
+ring_clk, top         320 ps              60 ps
+data inputs           320 ps              80 ps
+VDD, VSS              320 ps              none
+====================  ==================  ==================
+
+In run 35e the tile clock pins see 28.7 to 32.1 ps at SS, 20.5 to 23.0 ps
+at TT and 16.7 to 19.4 ps at FF, so the top meets the limit, and the top's
+own register clock pins reach at most 37.2 ps at TT (sign-off clocks check
+of run 35e). The views of run 35's tile and the top's slow view of run 35e
+written after the change carry 60 ps on exactly these pins.
+
+
+7. What was not run
 ===================
 
 No flow run was made with the new views, so whether the top's repair meets

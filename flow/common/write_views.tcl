@@ -48,8 +48,15 @@ set_clock_latency -source 0 [all_clocks]
 # ------------------------------------------------------------------------------
 # Input slew
 # ------------------------------------------------------------------------------
-# The data inputs are the signal inputs that are no clock's source port.
-set data_inputs [all_inputs -no_clocks]
+# The clock inputs are the source ports of the SDC's clocks, so ring_clk
+# counts at the top, and every other signal input is a data input.
+set data_inputs  [all_inputs -no_clocks]
+set clock_inputs {}
+foreach port [all_inputs] {
+  if {[lsearch -exact $data_inputs $port] < 0} {
+    lappend clock_inputs $port
+  }
+}
 
 # The data inputs' setup checks are taken at the slew that the view then
 # sets as their limit, and their hold checks at an ideal edge, so that the
@@ -59,6 +66,10 @@ set data_slew_limit 80
 set_input_transition -max $data_slew_limit $data_inputs
 set_input_transition -min 0                $data_inputs
 
+# A clock input takes the sign-off clocks check's limit on register clock
+# pins, 60 ps in ASAP7, since the SDC sets no clock slew limit of its own.
+set clock_slew_limit 60
+
 # ------------------------------------------------------------------------------
 # Timing view
 # ------------------------------------------------------------------------------
@@ -67,15 +78,17 @@ write_timing_model -library_name ${design}_$corner -cell_name $design \
   $lib_file
 
 # Input slew limits
-# The model sets no slew limit, so each data input, and the bus that holds
-# it, gets the limit written after its direction. Clock and supply pins get
-# none.
+# The model sets no slew limit, so each input pin, and the bus that holds
+# it, gets its limit written after its direction. Supply pins get none.
 set slew_limits [dict create]
 foreach port $data_inputs {
   set name [get_full_name $port]
   dict set slew_limits $name $data_slew_limit
   regsub {\[[0-9]+\]$} $name {} bus_name
   dict set slew_limits $bus_name $data_slew_limit
+}
+foreach port $clock_inputs {
+  dict set slew_limits [get_full_name $port] $clock_slew_limit
 }
 
 set channel [open $lib_file r]
