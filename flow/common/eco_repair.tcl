@@ -39,13 +39,6 @@ foreach corner $::env(CORNERS) {
     read_liberty -corner $corner $lib_file
   }
 }
-# The flow's constraints, with scan_en free, so that both modes are repaired.
-set ::clock_tree_built 1
-foreach sdc_file $::env(FLOW_SDC_FILES) {
-  read_sdc $sdc_file
-}
-set_propagated_clock [all_clocks]
-
 # New and changed nets are estimated from the layers' resistance and
 # capacitance until they are routed. The placement estimate is made for every
 # net and the extracted parasitics are then read over it, so that each net
@@ -62,6 +55,21 @@ proc read_extraction {spef} {
   }
 }
 estimate_parasitics -placement
+read_extraction $::env(ECO_INPUT_SPEF)
+
+# The flow's constraints, with scan_en free, so that both modes are repaired.
+# They are read once the extraction is in, because the port budgets count
+# from the registers' mean clock arrival at the time of reading. Read before
+# the parasitics, as until run 35e, about 290 port-path endpoints of the top
+# sat up to 14.7 ps at SS and 4.5 ps at FF away from sign-off's timing.
+set ::clock_tree_built 1
+foreach sdc_file $::env(FLOW_SDC_FILES) {
+  read_sdc $sdc_file
+}
+set_propagated_clock [all_clocks]
+
+# A load that the SDC sets after the extraction is timed wrongly until the
+# extraction is read again.
 read_extraction $::env(ECO_INPUT_SPEF)
 
 # ------------------------------------------------------------------------------
@@ -226,19 +234,20 @@ proc repair_clock_pins {limit buffer_cell} {
   }
 }
 
-# Electrical, setup and hold repair on the loaded parasitics. Setup repair
-# keeps 10 ps for the detours of the rerouted nets. Hold repair keeps 20 ps of
-# setup slack at every cell it adds, so that its delay goes on the short
-# path's own branch; in run 27e a 107 ps delay cell sat at the data pin of
-# the worst setup endpoint. The don't-use list bars every *xp* cell, the
-# platform's delay cells among them, and hold repair takes them again: one
-# delay cell does the work of three or four buffers.
+# Electrical, setup and hold repair on the loaded parasitics. The setup and
+# hold margins cover the change from these parasitics to the new route. Hold
+# repair keeps ECO_HOLD_SETUP_MARGIN of setup slack at every cell it adds, so
+# that its delay goes on the short path's own branch; in run 27e a 107 ps
+# delay cell sat at the data pin of the worst setup endpoint. The don't-use
+# list bars every *xp* cell, the platform's delay cells among them, and hold
+# repair takes them again: one delay cell does the work of three or four
+# buffers.
 proc repair_round {} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 20
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_HOLD_SETUP_MARGIN)
   set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
   report_worst_slack -max

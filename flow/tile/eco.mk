@@ -12,6 +12,7 @@ export ECO_SLEW_MARGIN       = 20
 export ECO_CAP_MARGIN        = 10
 export ECO_HOLD_MARGIN       = 15
 export ECO_SETUP_MARGIN      = 10
+export ECO_HOLD_SETUP_MARGIN = 20
 export ECO_ROUTE_SLEW_MARGIN = 0
 export ECO_CLOCK_SLEW        = 60
 export ECO_CLOCK_BUFFER      = BUFx4_ASAP7_75t_SL
