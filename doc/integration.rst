@@ -81,8 +81,18 @@ an OpenROAD session of its own, because with both corners loaded the fast
 view would take the slow clock-to-output and hide hold misses at the parent.
 The views are written without port drivers, since the timing model counts a
 port's driving cell into every arc. Scan shift is timed at the parent with
-the netlist, SPEF and shift SDC. Every input but clk carries a 320 ps slew
-limit, ring_clk included, and VDD and VSS appear as input pins without arcs.
+the netlist, SPEF and shift SDC. VDD and VSS appear as input pins without
+arcs.
+
+The views written by ``make views`` from this release on give each data
+input an 80 ps slew limit, and each data input's setup check is taken at
+that slew, so the check holds for every edge that meets the limit; hold
+checks are taken at an ideal edge. The parent must deliver at most 80 ps at
+each data pin. Each clock pin (clk, ring_clk) carries a 60 ps limit, the
+sign-off limit of a clock pin's slew in this kit. The views of release 1.0
+in the table above carry the 320 ps cell limit on every input but clk,
+ring_clk included, with checks taken at an ideal edge (Run record: input
+slew of the tile's views).
 
 The SDC files hold each mode's constraints as OpenSTA reads them on the
 routed database with its parasitics at both corners, written out flat. Each
