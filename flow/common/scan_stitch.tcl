@@ -569,8 +569,12 @@ foreach {clock in_port out_port} $chain_words {
 # ------------------------------------------------------------------------------
 # Unused tie cells
 # ------------------------------------------------------------------------------
+# The nets are taken in name order. Sorting their object handles would follow
+# memory addresses, which change from run to run, and the order of the
+# deletions below sets the database's free lists and so every later digest.
 set removed_ties 0
-foreach net [lsort -unique $orphaned] {
+foreach net_name [lsort -unique [lmap net $orphaned {$net getName}]] {
+  set net [$block findNet $net_name]
   set loads 0
   set drivers {}
   foreach iterm [$net getITerms] {
