@@ -194,6 +194,17 @@ early-top: top-synth
 # machine's memory twice, and the kernel stopped the sign-off run. Both
 # sign-off runs and every own check run even when one fails, and the target
 # fails if any did.
+#
+# The pairs fit the machine's 47 GB, so they stay side by side. The table
+# gives each part's peak memory on run 35's databases. The top's sign-off
+# run is the least that the kernel's log shows of its release run, held
+# with its tools at one instant, so that pair may have only 6.6 GB to spare.
+#   part                               peak               beside
+#   top's build, detailed route        20.2 GB            tile's sign-off run
+#   tile's sign-off run, on 4 cores    at least 10.4 GB   top's build
+#   top's sign-off run                 at least 28.2 GB   own checks
+#   own checks, three at a time        12.2 GB            top's sign-off run, flat timing
+#   flat timing, 4 sessions of 5.8 GB  23.1 GB            own checks
 SIGNOFF_TILE_VIEWS := build/selenge_tile/views
 SIGNOFF_LOGS       := build/signoff/logs
 OWN_CHECKS         := scan-check xprop-check targets
@@ -223,6 +234,28 @@ signoff:
 	cat $(SIGNOFF_LOGS)/flat-sta.log $(SIGNOFF_LOGS)/selenge_top.log; \
 	[ "$$(cat $(SIGNOFF_LOGS)/flat-sta.status)" = 0 ] || status=1; \
 	[ "$$(cat $(SIGNOFF_LOGS)/selenge_top.status)" = 0 ] || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Release: sign-off, the release runs and the hand-off views
+# ----------------------------------------------------------------------------
+
+# The four steps run one after another, each once the one before has ended,
+# and the target fails if any failed. A release run never starts beside make
+# signoff: in release 1.0 the top's release run, started beside flat timing
+# and the own checks, held 28.2 GB with its tools when the kernel's
+# out-of-memory killer stopped it.
+RELEASE_SIGNOFF_FLAGS = $(if $(filter command line environment,$(origin SIGNOFF_FLAGS)),$(SIGNOFF_FLAGS),--record)
+
+.PHONY: release
+
+release:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="$(RELEASE_SIGNOFF_FLAGS)" || status=1; \
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --release --out build/signoff/$$level.release || status=1; \
+	done; \
+	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
