@@ -6,7 +6,7 @@
 # buffer toward its loads. The port's modelled driver (a BUFx2) is then left
 # to drive the wire up to the buffer, which no repair can resize: in run 34
 # the scan inputs into tile 2 took 100 ps there and reached the tile's pins
-# at 136 ps of slew. Each input buffer goes back to its pin here, before
+# at 136 ps of slew. Each input port gets its buffer at its pin here, before
 # design repair, so that the wire hangs on a driver that the repair sizes
 # and buffers. Legalization follows in the stage's detailed placement.
 
@@ -30,7 +30,15 @@ proc pin_center {bterm} {
 # Input buffers
 # ----------------------------------------------------------------------------
 
+# A port whose only load is a buffer keeps that buffer, moved to its pin:
+# the port buffer, a scan-in buffer, or a wire buffer that the placement's
+# repair put in place of the port buffer (scan_in[0] to [15] in run 37,
+# whose port then drove 20.7 fF at 167 ps). A port with other loads gets a
+# new buffer at its pin.
+set port_buffer_cell BUFx4_ASAP7_75t_R
+
 set moved    0
+set inserted 0
 set distance 0.0
 
 foreach bterm [$block getBTerms] {
@@ -41,27 +49,30 @@ foreach bterm [$block getBTerms] {
   if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
     continue
   }
-
-  # A port that port buffering served has exactly one load, its buffer.
   set loads [$net getITerms]
-  if {[llength $loads] != 1} {
-    continue
-  }
-  set buffer [[lindex $loads 0] getInst]
-  set master [$buffer getMaster]
-  if {![string match input* [$buffer getName]] || ![string match BUF* [$master getName]]} {
+  if {[llength $loads] == 0} {
     continue
   }
 
   lassign [pin_center $bterm] pin_x pin_y
-  set x [expr {min(max($pin_x - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
-  set y [expr {min(max($pin_y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
-  lassign [$buffer getLocation] old_x old_y
-  set distance [expr {$distance + [ord::dbu_to_microns [expr {abs($x - $old_x) + abs($y - $old_y)}]]}]
-
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  incr moved
+  set buffer [[lindex $loads 0] getInst]
+  set master [$buffer getMaster]
+  if {[llength $loads] == 1 && [string match BUF* [$master getName]]} {
+    set x [expr {min(max($pin_x - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($pin_y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    lassign [$buffer getLocation] old_x old_y
+    set distance [expr {$distance + [ord::dbu_to_microns [expr {abs($x - $old_x) + abs($y - $old_y)}]]}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr moved
+  } else {
+    set x [ord::dbu_to_microns [expr {min(max($pin_x, [$core xMin]), [$core xMax])}]]
+    set y [ord::dbu_to_microns [expr {min(max($pin_y, [$core yMin]), [$core yMax])}]]
+    insert_buffer -buffer_cell $port_buffer_cell -net [get_nets [$net getName]] -location [list $x $y] \
+      -buffer_name [$bterm getName]_port_buffer -net_name [$bterm getName]_buffered
+    incr inserted
+  }
 }
 
-utl::info FLW 61 [format "Moved %d input port buffers to their pins, %.1f um in all." $moved $distance]
+utl::info FLW 61 [format "Moved %d input port buffers to their pins, %.1f um in all; inserted %d." \
+  $moved $distance $inserted]
