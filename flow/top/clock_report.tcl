@@ -35,10 +35,24 @@ foreach sdc_file $::env(CHECK_SDC) {
   read_sdc $sdc_file
 }
 set_propagated_clock [all_clocks]
+
+# Without extracted parasitics the report takes the global route's where the
+# database holds its guides, and the placement estimate before it.
 if {!$routed} {
   source $::env(SET_RC_TCL)
   set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
+  set guided 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[llength [$net getGuides]] > 0} {
+      set guided 1
+      break
+    }
+  }
+  if {$guided} {
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
 }
 
 set block [ord::get_db_block]
@@ -81,11 +95,15 @@ dict for {pin corners} $latencies {
 
 set boundary_pins [boundary_clock_pins $block $latencies]
 
+proc average {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
 proc summary {label values} {
   if {[llength $values] == 0} {
     return [format "  %-24s %6d" $label 0]
   }
-  set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+  set mean [average $values]
   set low  [tcl::mathfunc::min {*}$values]
   set high [tcl::mathfunc::max {*}$values]
   return [format "  %-24s %6d %9.1f %9.1f %9.1f %9.1f" $label [llength $values] \
@@ -132,9 +150,21 @@ foreach corner $::env(CORNERS) {
   set spine_root [sta::find_pin clock_spine_root/Y]
   if {$spine_root eq "NULL" || $spine_root eq ""} {
     puts $report "  no spine root buffer clock_spine_root"
-  } else {
-    puts $report [format "  %-24s %6s %9.1f" "spine root output" "" [clk_arrival $spine_root $corner]]
+    puts $report ""
+    continue
   }
+  set common [clk_arrival $spine_root $corner]
+  puts $report [format "  %-24s %6s %9.1f" "spine root output" "" $common]
+
+  # Budgets of the specification's clocking section
+  set mean [average $all]
+  puts $report [format "  %-40s %9.1f" "latency less the spine root output" [expr {$mean - $common}]]
+  puts $report [format "  %-40s %+9.1f" "tiles against the boundary registers" \
+                  [expr {[average $tiles] - [average $boundary]}]]
+  puts $report [format "  %-40s %9.1f" "spread of the top registers" \
+                  [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
+  puts $report [format "  %-40s %+9.1f %+9.1f" "register file clocks against the mean" \
+                  [expr {[tcl::mathfunc::min {*}$files] - $mean}] [expr {[tcl::mathfunc::max {*}$files] - $mean}]]
   puts $report ""
 }
 
@@ -202,6 +232,60 @@ foreach path_end [lsort -command {apply {{a b} {
     [get_full_name $launch_pin] \
     [get_full_name [$path_end pin]] \
     [expr {$common eq "" ? "none" : [get_full_name $common]}]]
+}
+puts $report ""
+
+# ----------------------------------------------------------------------------
+# Clock-gate enables
+# ----------------------------------------------------------------------------
+
+# Every enable path with less than 50 ps of setup slack at slow, grouped by
+# the gate's kind (its instance name with the indices taken out). Each line
+# gives the gate's clock arrival against that of the register that launches.
+set gate_cells   [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+set enable_pins  [get_pins -of_objects $gate_cells -filter "name == ENA"]
+set enable_limit 50.0
+set gate_paths   [find_timing_paths -path_delay max -scenes slow -to $enable_pins \
+                    -group_path_count 100000 -endpoint_path_count 1 \
+                    -slack_max $enable_limit -sort_by_slack]
+
+set kinds [dict create]
+foreach path_end $gate_paths {
+  set launch  [lreverse [[$path_end path] pins]]
+  set capture [lreverse [[$path_end target_clk_path] pins]]
+  set launch_pin ""
+  foreach pin $launch {
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set cell [get_property [$pin instance] ref_name]
+    if {![string match BUF* $cell] && ![string match INV* $cell] && ![string match ICG* $cell]} {
+      set launch_pin $pin
+      break
+    }
+  }
+  set gate_name [get_full_name [[lindex $capture end] instance]]
+  regsub -all {\[[0-9]+\]} $gate_name {[*]} kind
+  set launch_arrival [expr {$launch_pin eq "" ? "" : [clk_arrival $launch_pin slow 0]}]
+  set gate_arrival   [clk_arrival [lindex $capture end] slow 0]
+  dict lappend kinds $kind [list [sta::time_sta_ui [$path_end slack]] $launch_arrival $gate_arrival \
+                              [expr {$launch_pin eq "" ? "port" : [get_full_name $launch_pin]}] $gate_name]
+}
+
+puts $report "Clock-gate enable paths with less than $enable_limit ps of setup slack at slow: [llength $gate_paths]"
+puts $report "  (slack, launch clock, gate clock, gate against launch, launch, gate)"
+dict for {kind paths} $kinds {
+  set worst [tcl::mathfunc::min {*}[lmap entry $paths {lindex $entry 0}]]
+  puts $report [format "  %-72s %4d paths, worst %7.1f" $kind [llength $paths] $worst]
+  foreach entry $paths {
+    lassign $entry slack launch_arrival gate_arrival launch_name gate_name
+    if {$launch_arrival eq ""} {
+      puts $report [format "    %7.1f %7s %7.1f %7s  %s -> %s" $slack "" $gate_arrival "" $launch_name $gate_name]
+    } else {
+      puts $report [format "    %7.1f %7.1f %7.1f %+7.1f  %s -> %s" $slack $launch_arrival $gate_arrival \
+                      [expr {$gate_arrival - $launch_arrival}] $launch_name $gate_name]
+    }
+  }
 }
 puts $report ""
 
