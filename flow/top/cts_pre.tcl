@@ -1,5 +1,5 @@
 # ============================================================================
-# cts_pre.tcl : clock wires and macro clock pins before CTS
+# cts_pre.tcl : clock wires, clock gates and macro clock pins before CTS
 # ============================================================================
 
 # ----------------------------------------------------------------------------
@@ -60,3 +60,45 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 utl::info FLW 28 "Detached [llength $::tile_clock_pins] tile clock pins from the tree."
+
+# ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+
+# A clock gate with few registers drives them itself, without a subtree of
+# its own. The tree builder balances a gate by the arrival at its registers,
+# so the gate's clock then arrives only the gate's own delay ahead of theirs.
+# Behind a subtree of two buffers, the gates of run 35 were clocked 55 to
+# 112 ps before the registers that launch their enables. The wrapper's ICGx1
+# is resized by its fanout, to cells of the same function and pins.
+set direct_gate_limit 20
+set direct_gate_nets  {}
+set direct_gate_sizes {10 ICGx3_ASAP7_75t_R 20 ICGx4_ASAP7_75t_R}
+
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net   [[$inst findITerm GCLK] getNet]
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr sinks
+    }
+  }
+  if {$sinks > $direct_gate_limit} {
+    continue
+  }
+  foreach {fanout size} $direct_gate_sizes {
+    if {$sinks <= $fanout} {
+      break
+    }
+  }
+  $inst swapMaster [[ord::get_db] findMaster $size]
+  lappend direct_gate_nets [$net getName]
+}
+
+foreach net_name $direct_gate_nets {
+  cts::set_skip_clock_nets [[ord::get_db_block] findNet $net_name]
+}
+utl::info FLW 30 "[llength $direct_gate_nets] clock gates drive their registers directly."
