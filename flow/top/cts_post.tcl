@@ -30,13 +30,14 @@ proc sta_pin {iterm} {
 # Tile clock tree
 # ----------------------------------------------------------------------------
 
-# The tiles' clock pins get an H-tree of their own: a root buffer at the
-# centre of the pins, one buffer for each half of the spine, and a leaf buffer
-# 3 um inside the spine from each pin. Every pin is then the same wire length
-# from the root.
+# The tiles' clock pins get an H-tree of their own: the spine root at the
+# centre of the pins drives one buffer for each half of the spine, and each
+# half a leaf buffer 3 um inside the spine from each pin. Every pin is then
+# the same wire length from the spine root.
 set ::tile_insertion(slow) [tile_insertion_delay $::env(TILE_SLOW_LIB)]
 set ::tile_insertion(fast) [tile_insertion_delay $::env(TILE_FAST_LIB)]
-set tile_root_buffer     BUFx12_ASAP7_75t_SL
+set spine_root_buffer    BUFx16f_ASAP7_75t_SL
+set tile_half_buffer     BUFx12_ASAP7_75t_SL
 set tile_leaf_buffer     BUFx4_ASAP7_75t_SL
 
 set clock_port [$block findBTerm clk]
@@ -98,7 +99,9 @@ set root_y     [expr {([tcl::mathfunc::min {*}$pin_ys] + [tcl::mathfunc::max {*}
 # One buffer at the centre of the spine drives the tile tree and the tree
 # builder's roots, so that every path between a tile and the top shares the
 # clock up to its output. The tree builder's wire buffers carry the port's
-# net up the channel, and the spine root goes at the end of that chain.
+# net up the channel, and the spine root goes at the end of that chain. It
+# drives the half buffers itself: run 35 had a tile root buffer between them,
+# which put one more stage below the shared clock on every tile path.
 set port_trunk $clock_net
 while {[llength [input_loads $port_trunk]] == 1} {
   set inst [[lindex [input_loads $port_trunk] 0] getInst]
@@ -108,23 +111,19 @@ while {[llength [input_loads $port_trunk]] == 1} {
   set port_trunk [[$inst findITerm Y] getNet]
 }
 
+# Each net of the tile tree takes a name of its own apart from its buffer's,
+# because the SPEF reader takes a net that bears an instance's name for that
+# instance's pins (STA-1652 in run 28, whose tiles then read 88 ps early).
 set spine_net   [make_clock_net $block clock_spine]
 set spine_loads [input_loads $port_trunk]
-make_clock_buffer $block $tile_root_buffer clock_spine_root $root_x $root_y $port_trunk $spine_net
+make_clock_buffer $block $spine_root_buffer clock_spine_root $root_x $root_y $port_trunk $spine_net
 foreach iterm $spine_loads {
   $iterm disconnect
   $iterm connect $spine_net
 }
 
-# Tile root
-# Each net of the tile tree takes a name of its own apart from its buffer's,
-# because the SPEF reader takes a net that bears an instance's name for that
-# instance's pins (STA-1652 in run 28, whose tiles then read 88 ps early).
-set root_net [make_clock_net $block clock_tiles]
-set root     [make_clock_buffer $block $tile_root_buffer clock_tile_root \
-                $root_x $root_y $spine_net $root_net]
-
 # Halves and leaves
+set half_buffers {}
 foreach half {west east} {
   set members {}
   foreach pin $tile_pins {
@@ -134,7 +133,7 @@ foreach half {west east} {
   }
   set half_x   [expr {round([tcl::mathop::+ {*}[lmap pin $members {lindex $pin 1}]] / double([llength $members]))}]
   set half_net [make_clock_net $block clock_tiles_$half]
-  make_clock_buffer $block $tile_root_buffer clock_tile_$half $half_x $root_y $root_net $half_net
+  lappend half_buffers [make_clock_buffer $block $tile_half_buffer clock_tile_$half $half_x $root_y $spine_net $half_net]
 
   foreach pin $members {
     lassign $pin tile_name pin_x pin_y leaf_y
@@ -153,9 +152,9 @@ estimate_parasitics -placement
 
 # The tiles' registers and the top's registers at the tile boundary must see
 # the same latency. The delay that matches them goes into one trunk: ahead of
-# the register tree's roots when the tiles are later, ahead of the tile tree's
-# root when the top's registers are. Both trees then share that delay on every
-# path within them.
+# the register tree's roots when the tiles are later, ahead of both half
+# buffers when the top's registers are. Both trees then share that delay on
+# every path within them.
 proc boundary_arrival {block corner} {
   set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
   return [mean_latency $latencies [boundary_clock_pins $block $latencies] $corner]
@@ -174,13 +173,15 @@ proc tile_flop_arrival {block corner} {
 set trunk_buffer BUFx8_ASAP7_75t_SL
 set trunk_step   20.0
 
-# The register trunk ends at the tree builder's roots on the spine net. Each
-# delay buffer goes in right ahead of them, so the chain grows toward them.
+# The register trunk ends at the tree builder's roots on the spine net, the
+# tile trunk at the half buffers. Each delay buffer goes in right ahead of
+# them, so a chain grows toward them.
 set register_roots {}
+set tile_roots     [lmap buffer $half_buffers {sta_pin [$buffer findITerm A]}]
 set root_xs        {}
 set root_ys        {}
 foreach iterm [$spine_net getITerms] {
-  if {![$iterm isInputSignal] || [$iterm getInst] eq $root} {
+  if {![$iterm isInputSignal] || [$iterm getInst] in $half_buffers} {
     continue
   }
   lassign [$iterm getAvgXY] found x y
@@ -201,7 +202,7 @@ for {set count 0} {$count < 24} {incr count} {
     insert_buffer -buffer_cell $trunk_buffer -load_pins $register_roots \
       -location $trunk_location -buffer_name clock_trunk_delay -net_name clock_trunk
   } else {
-    insert_buffer -buffer_cell $trunk_buffer -load_pins [get_pins clock_tile_root/A] \
+    insert_buffer -buffer_cell $trunk_buffer -load_pins $tile_roots \
       -location $root_location -buffer_name clock_tile_delay -net_name clock_tile
   }
   estimate_parasitics -placement
