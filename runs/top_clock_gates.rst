@@ -3,13 +3,13 @@
 .. ===========================================================================
 
 ==================================================================
-Run record: clock-gate enables and the tile tree's halves (run 36)
+Run record: clock-gate enables and the tile tree's halves (run 38)
 ==================================================================
 
 1. What ran
 ===========
 
-Run 36 repeats the top's tree step and global route (``make top-grt``) on
+Run 38 repeats the top's tree step and global route (``make top-grt``) on
 run 35's placed database, copied into its own build folder so that the
 earlier stages were not run again, with twelve threads. It carries the
 changes of section 4. Its figures come from the tree step's log, the clock
@@ -100,7 +100,7 @@ construction needs both halves on the same layers with priority, which only
 the global-route stage can set (section 6).
 
 
-4. Fixes in run 36
+4. Fixes in run 38
 ==================
 
 The table gives the changes.
@@ -132,7 +132,7 @@ ahead of them, and behind them where one register lies far from the gate
 5. Results
 ==========
 
-The tree step of run 36 reported:
+The tree step of run 38 reported:
 
 ::
 
@@ -145,11 +145,11 @@ The tree step of run 36 reported:
     worst slack min 4.8
 
 The table gives the clock report's budget figures at SS. Run 35's base and
-ECO figures are on extracted parasitics, run 36's on the global route's;
+ECO figures are on extracted parasitics, run 38's on the global route's;
 the columns at global route are the like-for-like comparison.
 
 =========================================  ==========  ==========  ==========  ==========  ==========
-Figure (SS)                                Budget      Run 35      Run 35e     Run 35      Run 36
+Figure (SS)                                Budget      Run 35      Run 35e     Run 35      Run 38
                                                        base route  ECO route   global      global
                                                                                route       route
 =========================================  ==========  ==========  ==========  ==========  ==========
@@ -164,16 +164,16 @@ worst of them                                          −28.6       −11.9    
 =========================================  ==========  ==========  ==========  ==========  ==========
 
 At global route run 35 lists 80 pair gates (worst −60.2 ps), 15 word gates
-(−36.0 ps) and the output port gate (+33.2 ps); run 36 lists 52 pair gates
+(−36.0 ps) and the output port gate (+33.2 ps); run 38 lists 52 pair gates
 (−48.3 ps) and 11 word gates (−34.2 ps), all launched by the same control
-registers. At FF run 36 gives 311.5 ps of latency (budget 280 ps), +6.5 ps for the
+registers. At FF run 38 gives 311.5 ps of latency (budget 280 ps), +6.5 ps for the
 tiles and 102.7 ps of spread.
 
 The table gives the timing at global route (func mode, global-route
 parasitics, no repair at that stage in either run).
 
 =============================  ====================  ====================
-Figure                         Run 35                Run 36
+Figure                         Run 35                Run 38
 =============================  ====================  ====================
 setup at SS                    −79.1 ps, 104         −48.3 ps, 34
                                endpoints             endpoints
@@ -197,7 +197,7 @@ the same stage.
 
 - The tile tree's halves are not matched at global route. The fix that
   matches them by construction belongs to the global-route stage, which run
-  36 did not change: keep a default-width rule on the tile tree's nets
+  38 did not change: keep a default-width rule on the tile tree's nets
   through ``flow/top/grt_pre.tcl`` so that they are routed first (E2), and
   route them on M6 and M7 alone, for example in a first pass of their own
   with ``set_nets_to_route`` and ``set_routing_layers -clock M6-M7``.
@@ -214,9 +214,9 @@ the same stage.
 - The spread of the top's registers grew from 91.8 to 117.3 ps at global
   route, over its budget; the directly driven gates' registers were not
   separated in the report.
-- The clock report was not run on run 36's tree database; the tree step's
+- The clock report was not run on run 38's tree database; the tree step's
   own figures above stand for it.
-- No detailed route, extraction, sign-off run or own check ran on run 36.
+- No detailed route, extraction, sign-off run or own check ran on run 38.
 - The slew of the directly driven gates' clock nets was not checked
   against the clock slew limit.
 
@@ -225,7 +225,7 @@ the same stage.
 =========================================================
 
 Section 12.1 of the Selenge-MAP Specification no longer describes the tree
-of run 36 in two rows of its table and in the sentence on the tile tree's
+of run 38 in two rows of its table and in the sentence on the tile tree's
 delay. The derivation is that of sections 2 and 4: a gate's clock arrives
 its subtree's delay ahead of its registers, and a gate that drives its
 registers itself keeps only the ICG's own delay, about 74 ps at SS. The
