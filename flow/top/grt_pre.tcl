@@ -11,14 +11,59 @@
 # could not honour it and pushed two of those nets into gcells with no
 # capacity (5,400 of 6,300 overflow); it then drops the rule by itself and
 # starts its congestion iterations again. The rule is dropped here instead.
+set block    [ord::get_db_block]
 set released 0
-foreach net [[ord::get_db_block] getNets] {
+foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL
     incr released
   }
 }
 utl::info FLW 40 "Released the spacing rule of $released clock nets."
+
+# ----------------------------------------------------------------------------
+# Tile tree
+# ----------------------------------------------------------------------------
+
+# The tile tree's nets run from the spine root to the eight tile clock pins,
+# about 100 um for each half. Global routing takes nets with a rule first,
+# so these nets get one of the default width and spacing. The clock layers
+# are M6 and M7 for every net of the top's trees that drives no register:
+# in run 38 the west half went on M2 to M7 and the east on M5 and M6, and
+# the tiles' registers spread over 70.1 ps.
+set tile_rule [$block findNonDefaultRule tile_clock]
+if {$tile_rule eq "NULL"} {
+  set tile_rule [odb::dbTechNonDefaultRule_create $block tile_clock]
+  foreach layer_name {M2 M3 M4 M5 M6 M7} {
+    set layer      [[[ord::get_db] getTech] findLayer $layer_name]
+    set layer_rule [odb::dbTechLayerRule_create $tile_rule $layer]
+    $layer_rule setWidth   [$layer getWidth]
+    $layer_rule setSpacing [$layer getSpacing]
+  }
+}
+
+# Nets from each tile clock pin up through its buffers to the spine root
+set tile_nets [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "selenge_tile"} {
+    continue
+  }
+  set net [[$inst findITerm clk] getNet]
+  while {$net ne "NULL" && $net ne [[$block findBTerm clk] getNet]} {
+    dict set tile_nets [$net getName] $net
+    set driver [[$net getFirstOutput] getInst]
+    if {[$driver getName] eq "clock_spine_root"} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+dict for {name net} $tile_nets {
+  $net setNonDefaultRule $tile_rule
+}
+utl::info FLW 41 "Tile tree: [dict size $tile_nets] nets routed first."
+
+set_routing_layers -clock M6-M7
 
 # ----------------------------------------------------------------------------
 # Layer capacity
