@@ -169,6 +169,49 @@ foreach corner $::env(CORNERS) {
 }
 
 # ----------------------------------------------------------------------------
+# Tile tree
+# ----------------------------------------------------------------------------
+
+# Each tile's clock pin at both corners, and the route of every net between
+# the spine root and the pins: length on each layer from the global route's
+# guides, where the database holds them.
+puts $report "Tile tree: clock pin arrival at each corner (ps), and each net's guide length by layer (um)"
+set tile_nets [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "selenge_tile"} {
+    continue
+  }
+  set pin [sta::find_pin "[$inst getName]/clk"]
+  set line [format "  %-12s" [$inst getName]]
+  foreach corner $::env(CORNERS) {
+    append line [format " %8.1f" [clk_arrival $pin $corner 0]]
+  }
+  puts $report $line
+  set net [[$inst findITerm clk] getNet]
+  while {$net ne "NULL" && ![dict exists $tile_nets [$net getName]]} {
+    dict set tile_nets [$net getName] $net
+    set driver [[$net getFirstOutput] getInst]
+    if {[$driver getName] eq "clock_spine_root"} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+dict for {name net} $tile_nets {
+  set lengths [dict create]
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    dict incr lengths [[$guide getLayer] getName] [expr {max([$box dx], [$box dy])}]
+  }
+  set line [format "  %-24s" $name]
+  foreach layer [lsort [dict keys $lengths]] {
+    append line [format " %s %6.1f" $layer [ord::dbu_to_microns [dict get $lengths $layer]]]
+  }
+  puts $report $line
+}
+puts $report ""
+
+# ----------------------------------------------------------------------------
 # Common part of the worst setup paths
 # ----------------------------------------------------------------------------
 
