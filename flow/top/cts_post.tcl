@@ -32,13 +32,15 @@ proc sta_pin {iterm} {
 
 # The tiles' clock pins get an H-tree of their own: the spine root at the
 # centre of the pins drives one buffer for each half of the spine, and each
-# half a leaf buffer 3 um inside the spine from each pin. Every pin is then
-# the same wire length from the spine root.
+# half one buffer for each column of tiles, on the spine's centre line at the
+# column's pins, which drives the column's two pins. Every pin is then the
+# same wire length from the spine root, and every net of the tree runs along
+# one straight line on each layer.
 set ::tile_insertion(slow) [tile_insertion_delay $::env(TILE_SLOW_LIB)]
 set ::tile_insertion(fast) [tile_insertion_delay $::env(TILE_FAST_LIB)]
-set spine_root_buffer    BUFx16f_ASAP7_75t_SL
+set spine_root_buffer    BUFx24_ASAP7_75t_SL
 set tile_half_buffer     BUFx12_ASAP7_75t_SL
-set tile_leaf_buffer     BUFx4_ASAP7_75t_SL
+set tile_column_buffer   BUFx8_ASAP7_75t_SL
 
 set clock_port [$block findBTerm clk]
 set clock_net  [$clock_port getNet]
@@ -72,7 +74,7 @@ proc input_loads {net} {
   return $loads
 }
 
-# Pins and leaf locations
+# Pin locations
 set tile_pins {}
 foreach entry $::tile_clock_pins {
   lassign $entry tile_name net_name
@@ -81,13 +83,7 @@ foreach entry $::tile_clock_pins {
   }
   set inst [$block findInst $tile_name]
   lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
-  set box [$inst getBBox]
-  if {$pin_y < ([$box yMin] + [$box yMax]) / 2} {
-    set leaf_y [expr {[$box yMin] - [ord::microns_to_dbu 3.0]}]
-  } else {
-    set leaf_y [expr {[$box yMax] + [ord::microns_to_dbu 3.0]}]
-  }
-  lappend tile_pins [list $tile_name $pin_x $pin_y $leaf_y]
+  lappend tile_pins [list $tile_name $pin_x $pin_y]
 }
 
 set pin_xs     [lmap pin $tile_pins {lindex $pin 1}]
@@ -122,8 +118,13 @@ foreach iterm $spine_loads {
   $iterm connect $spine_net
 }
 
-# Halves and leaves
+# Halves and columns
+# In run 39 each half buffer drove a leaf buffer beside each of its four
+# pins. The global route gave the two halves' nets different Steiner trees,
+# and the west tiles' pins came 15 ps after the east ones. A column buffer
+# replaces the two leaf buffers of a column, with the same number of stages.
 set half_buffers {}
+set column_index 0
 foreach half {west east} {
   set members {}
   foreach pin $tile_pins {
@@ -135,16 +136,134 @@ foreach half {west east} {
   set half_net [make_clock_net $block clock_tiles_$half]
   lappend half_buffers [make_clock_buffer $block $tile_half_buffer clock_tile_$half $half_x $root_y $spine_net $half_net]
 
-  foreach pin $members {
-    lassign $pin tile_name pin_x pin_y leaf_y
-    set leaf_net [make_clock_net $block ${tile_name}_clock]
-    make_clock_buffer $block $tile_leaf_buffer ${tile_name}_clock_leaf $pin_x $leaf_y $half_net $leaf_net
-    [[$block findInst $tile_name] findITerm clk] connect $leaf_net
+  # Pins within 5 um of each other in x form a column.
+  set columns {}
+  foreach pin [lsort -integer -index 1 $members] {
+    if {[llength $columns] > 0 && [lindex $pin 1] - [lindex $columns end end 1] < [ord::microns_to_dbu 5.0]} {
+      lset columns end [concat [lindex $columns end] [list $pin]]
+    } else {
+      lappend columns [list $pin]
+    }
+  }
+  foreach column $columns {
+    set column_x   [expr {round([tcl::mathop::+ {*}[lmap pin $column {lindex $pin 1}]] / double([llength $column]))}]
+    set column_net [make_clock_net $block clock_tiles_column_$column_index]
+    make_clock_buffer $block $tile_column_buffer clock_tile_column_$column_index $column_x $root_y $half_net $column_net
+    foreach pin $column {
+      [[$block findInst [lindex $pin 0]] findITerm clk] connect $column_net
+    }
+    incr column_index
   }
 }
 
 global_connect
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Skew trim
+# ----------------------------------------------------------------------------
+
+# The tree builder pads each branch to the deepest one with delay buffers.
+# In run 39 the registers of four direct pair gates, behind up to seven such
+# buffers, came 66 ps after the mean at the global route, and those of one
+# buffer gate 48 ps before it; the global route lengthens long delay chains
+# more than the placement estimate does. Each pass takes the latest and the
+# earliest register: above the latest, the delay buffer nearest the root
+# whose registers all stay within the limit without it is taken out; above
+# the earliest, the gate or buffer nearest the root whose registers all stay
+# within the limit with one more gets a delay buffer ahead of it.
+set trim_limit  35.0
+set trim_step   25.0
+set trim_passes 12
+set trim_buffer BUFx8_ASAP7_75t_SL
+
+# Clock path of a register from the root down: the tree's buffers and gates
+proc clock_path {iterm} {
+  set path {}
+  set net  [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst   [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master] && ![string match ICG* $master]} {
+      break
+    }
+    lappend path $inst
+    set net [[$inst findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]] getNet]
+  }
+  return [lreverse $path]
+}
+
+set trimmed_out 0
+set trimmed_in  0
+for {set pass 0} {$pass < $trim_passes} {incr pass} {
+  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+  set arrivals  [dict create]
+  set paths     [dict create]
+  set low       [dict create]
+  set high      [dict create]
+  dict for {pin corners} $latencies {
+    set arrival [sta::time_sta_ui [dict get $corners slow]]
+    set path    [clock_path [sta::sta_to_db_pin $pin]]
+    dict set arrivals $pin $arrival
+    dict set paths $pin $path
+    foreach inst $path {
+      if {![dict exists $low $inst] || $arrival < [dict get $low $inst]} {
+        dict set low $inst $arrival
+      }
+      if {![dict exists $high $inst] || $arrival > [dict get $high $inst]} {
+        dict set high $inst $arrival
+      }
+    }
+  }
+  set values [dict values $arrivals]
+  set mean   [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+  set order  [lsort -real -stride 2 -index 1 $arrivals]
+  set first  [lindex $order 0]
+  set last   [lindex $order end-1]
+  set changed 0
+
+  # Latest register: one delay buffer less
+  if {[dict get $arrivals $last] > $mean + $trim_limit} {
+    foreach inst [dict get $paths $last] {
+      if {[string match *delaybuf_* [$inst getName]]
+          && [dict get $low $inst] - $trim_step >= $mean - $trim_limit} {
+        remove_buffers [sta::find_instance [$inst getName]]
+        estimate_parasitics -placement
+        incr trimmed_out
+        set changed 1
+        break
+      }
+    }
+  }
+
+  # Earliest register: one delay buffer more
+  if {[dict get $arrivals $first] < $mean - $trim_limit} {
+    foreach inst [dict get $paths $first] {
+      if {[dict get $high $inst] + $trim_step <= $mean + $trim_limit} {
+        set master [[$inst getMaster] getName]
+        set input  [$inst findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]]
+        lassign [$inst getLocation] x y
+        insert_buffer -buffer_cell $trim_buffer -load_pins [list [sta_pin $input]] \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+          -buffer_name clock_trim_delay -net_name clock_trim
+        incr trimmed_in
+        set changed 1
+        break
+      }
+    }
+  }
+
+  if {!$changed} {
+    break
+  }
+  estimate_parasitics -placement
+}
+utl::info FLW 32 [format "Skew trim: %d delay buffers out, %d in, registers %.1f to %.1f ps around a mean of %.1f ps at slow" \
+  $trimmed_out $trimmed_in [expr {[dict get $arrivals $first] - $mean}] [expr {[dict get $arrivals $last] - $mean}] $mean]
 
 # ----------------------------------------------------------------------------
 # Trunk delay
@@ -175,39 +294,58 @@ set trunk_step   20.0
 
 # The register trunk ends at the tree builder's roots on the spine net, the
 # tile trunk at the half buffers. Each delay buffer goes in right ahead of
-# them, so a chain grows toward them.
+# them, so a chain grows toward them. Both chains start beside the spine
+# root: in run 39 the register trunk's first buffer sat 35 um from it, on
+# the spine net that carries the two 98 um legs to the half buffers, and
+# took 52 ps at the global route.
 set register_roots {}
 set tile_roots     [lmap buffer $half_buffers {sta_pin [$buffer findITerm A]}]
-set root_xs        {}
-set root_ys        {}
 foreach iterm [$spine_net getITerms] {
-  if {![$iterm isInputSignal] || [$iterm getInst] in $half_buffers} {
-    continue
+  if {[$iterm isInputSignal] && [$iterm getInst] ni $half_buffers} {
+    lappend register_roots [sta_pin $iterm]
   }
-  lassign [$iterm getAvgXY] found x y
-  lappend register_roots [sta_pin $iterm]
-  lappend root_xs $x
-  lappend root_ys $y
 }
-set trunk_location [list [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$root_xs] / [llength $root_xs]}]] \
-                         [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$root_ys] / [llength $root_ys]}]]]
-set root_location  [list [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $root_y]]
+set root_location [list [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $root_y]]
 
-for {set count 0} {$count < 24} {incr count} {
-  set gap [expr {[tile_flop_arrival $block slow] - [boundary_arrival $block slow]}]
-  if {abs($gap) < $trunk_step / 2} {
+# The side is the one that the first gap asks for, and the loop stops when
+# the gap changes sign, keeping the smaller residual. In run 38 the second
+# buffer went to the other side after the first had overshot, so both trees
+# carried one buffer that the other cancelled, about 25 ps of latency.
+proc trunk_gap {block} {
+  return [expr {[tile_flop_arrival $block slow] - [boundary_arrival $block slow]}]
+}
+
+set gap [trunk_gap $block]
+if {$gap > 0} {
+  set side      register
+  set roots     $register_roots
+  set trunk_net clock_trunk
+} else {
+  set side      tile
+  set roots     $tile_roots
+  set trunk_net clock_tile
+}
+
+set count 0
+while {abs($gap) >= $trunk_step / 2 && $count < 24} {
+  insert_buffer -buffer_cell $trunk_buffer -load_pins $roots -location $root_location \
+    -buffer_name ${trunk_net}_delay -net_name $trunk_net
+  incr count
+  estimate_parasitics -placement
+  set previous $gap
+  set gap      [trunk_gap $block]
+  if {($gap > 0) != ($previous > 0)} {
+    if {abs($previous) < abs($gap)} {
+      set buffer [[[[sta::sta_to_db_pin [lindex $roots 0]] getNet] getFirstOutput] getInst]
+      remove_buffers [sta::find_instance [$buffer getName]]
+      incr count -1
+      estimate_parasitics -placement
+      set gap [trunk_gap $block]
+    }
     break
   }
-  if {$gap > 0} {
-    insert_buffer -buffer_cell $trunk_buffer -load_pins $register_roots \
-      -location $trunk_location -buffer_name clock_trunk_delay -net_name clock_trunk
-  } else {
-    insert_buffer -buffer_cell $trunk_buffer -load_pins $tile_roots \
-      -location $root_location -buffer_name clock_tile_delay -net_name clock_tile
-  }
-  estimate_parasitics -placement
 }
-utl::info FLW 24 [format "Trunk delay: %d buffers, tiles' registers %+.1f ps from the boundary registers at slow" $count $gap]
+utl::info FLW 24 [format "Trunk delay: %d buffers ahead of the %s roots, tiles' registers %+.1f ps from the boundary registers at slow" $count $side $gap]
 
 # The port budgets count from the registers' new mean arrival.
 source $::env(RELOAD_SDC_TCL)
@@ -297,19 +435,30 @@ foreach entry $::register_file_clock_pins {
 }
 
 # Pick the tree net nearest in arrival among those within reach of a pin.
+# The reach doubles where no net within 60 um comes within 10 ps of the
+# arrival wanted: with the feeder's stream gate cloned, the tree near two
+# register files had only late levels, and one file's pins came 3.7 ps
+# before the mean at the tree step of run 39.
 proc pick_tree_net {tree_nets x y want} {
-  set best      ""
-  set best_cost 1e9
-  foreach entry $tree_nets {
-    lassign $entry net arrival net_x net_y
-    set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / 1000.0}]
-    if {$distance > 60.0} {
-      continue
+  foreach reach {60.0 120.0} {
+    set best      ""
+    set best_cost 1e9
+    set best_miss 1e9
+    foreach entry $tree_nets {
+      lassign $entry net arrival net_x net_y
+      set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / 1000.0}]
+      if {$distance > $reach} {
+        continue
+      }
+      set cost [expr {abs($arrival - $want) + 0.1 * $distance}]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best_miss [expr {abs($arrival - $want)}]
+        set best      $net
+      }
     }
-    set cost [expr {abs($arrival - $want) + 0.1 * $distance}]
-    if {$cost < $best_cost} {
-      set best_cost $cost
-      set best      $net
+    if {$best_miss <= 10.0} {
+      break
     }
   }
   return $best
