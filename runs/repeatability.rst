@@ -9,7 +9,7 @@ Run record: repeatability of the flow's stages
 1. What ran
 ===========
 
-Run 39 runs single stages of both levels again from run 35's own stage
+Run 44 runs single stages of both levels again from run 35's own stage
 inputs, on the machine that built run 35, and compares each result with run
 35 by the digest that ORFS prints at the end of every stage log (the first
 20 hex digits of the database's SHA-1) and by the stage's figures. Each
@@ -48,7 +48,7 @@ tile global route             run 35's ``4_cts.odb``      12 four times, 4 once 
 tile pin access alone         run 35's ``4_cts.odb``      12 twice                FMA hidden in one
 tile resizing to global       the repeated global         12 once                 none
 route                         placement
-tile detailed route           run 39's ``5_1_grt.odb``    12 once, killed in      none
+tile detailed route           run 44's ``5_1_grt.odb``    12 once, killed in      none
                                                           pass 2
 top clock tree                run 35's ``3_place.odb``    12 twice, 4 once        none
 top global route              run 35's ``4_cts.odb``      12 twice, 4 once        FMA and AVX2 hidden
@@ -163,8 +163,8 @@ pass exactly:
 
 ::
 
-    [INFO DRT-0199]   Number of violations = 11877.     (run 35 and run 39)
-    Total wire length = 169341 um.                      (run 35 and run 39)
+    [INFO DRT-0199]   Number of violations = 11877.     (run 35 and run 44)
+    Total wire length = 169341 um.                      (run 35 and run 44)
 
 The kernel then killed it in the second pass for lack of memory, beside
 another engineer's detailed route of 15.4 GB, so its final database was not

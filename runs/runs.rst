@@ -100,9 +100,9 @@ Run    Level         Stage                      WNS (ps)      TNS (ns)   Hold   
                      run 35's views, before
                      its ECO
 35e    selenge_top   ECO of run 35              -11.9         -0.012     +1.4      0         0          10,365       release_1_0.rst
-39     selenge_tile  stage repeats of run 35:   not timed     not timed  not run   0         not run    not kept     repeatability.rst
+44     selenge_tile  stage repeats of run 35:   not timed     not timed  not run   0         not run    not kept     repeatability.rst
                      floorplan to global route
-39     selenge_top   stage repeats of run 35:   not timed     not timed  not run   0         not run    not kept     repeatability.rst
+44     selenge_top   stage repeats of run 35:   not timed     not timed  not run   0         not run    not kept     repeatability.rst
                      clock tree, global route
 =====  ============  =========================  ============  =========  ========  ========  =========  ===========  ==================================
 
@@ -150,5 +150,5 @@ on run 31, timed by the project's routed timing, in a scratch folder.
 Run 35 is release 1.0: ``make signoff`` from an empty build folder on
 commit 70ea96a, with the tile's figures from its sign-off run, the top's
 base from the flow's routed timing and run 35e from the top's sign-off
-run. Run 39 repeats single stages of run 35 from run 35's own inputs, in
+run. Run 44 repeats single stages of run 35 from run 35's own inputs, in
 scratch folders; its overflow is the global routes'.
