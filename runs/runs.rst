@@ -100,6 +100,21 @@ Run    Level         Stage                      WNS (ps)      TNS (ns)   Hold   
                      run 35's views, before
                      its ECO
 35e    selenge_top   ECO of run 35              -11.9         -0.012     +1.4      0         0          10,365       release_1_0.rst
+36     selenge_top   global route of run 35's   +15.7         0          -17.9     0         not run    not kept     top_grt_repair.rst
+                     tree with the stage's
+                     repair
+38     selenge_top   tree step, gates driving   -48.3         not kept   -26.3     0         not run    not kept     top_clock_gates.rst
+                     their registers, global
+                     route
+39     selenge_top   tree step, stream gate     not kept      not kept   not kept  0         not run    not kept     top_clock_gates.rst
+                     cloned, global route
+40     selenge_top   tree step, column          -37.6         not kept   -7.7      0         not run    not kept     top_clock_gates.rst
+                     buffers, global route
+41     selenge_top   tree step with skew trim,  +20.3         0          -5.8      0         not run    not kept     top_clock_gates.rst
+                     global route with the
+                     stage's repair
+42     selenge_top   tree step, third register  not kept      not kept   not kept  not run   not run    not kept     top_clock_gates.rst
+                     file pass, stopped
 44     selenge_tile  stage repeats of run 35:   not timed     not timed  not run   0         not run    not kept     repeatability.rst
                      floorplan to global route
 44     selenge_top   stage repeats of run 35:   not timed     not timed  not run   0         not run    not kept     repeatability.rst
@@ -150,5 +165,9 @@ on run 31, timed by the project's routed timing, in a scratch folder.
 Run 35 is release 1.0: ``make signoff`` from an empty build folder on
 commit 70ea96a, with the tile's figures from its sign-off run, the top's
 base from the flow's routed timing and run 35e from the top's sign-off
-run. Run 44 repeats single stages of run 35 from run 35's own inputs, in
+run. Runs 36 and 38 to 42 start from run 35's placed or tree database in
+scratch folders and stop at the global route, with global-route parasitics
+in the func mode (run 36 in the flow mode, with scan_en free); run 36's
+detailed route was stopped in its first pass, and run 42 after its tree
+step. Run 44 repeats single stages of run 35 from run 35's own inputs, in
 scratch folders; its overflow is the global routes'.
