@@ -982,18 +982,33 @@ south-edge pins.
 =====================  ================  =============================================  ==========================
 Group                  Sinks             Tree                                           Arrival
 =====================  ================  =============================================  ==========================
-tile clock pins        8                 H-tree: a root at the centre of the pins, one  boundary registers' mean
-                                         buffer for each half of the spine, and a       less the tile's insertion
-                                         leaf buffer 3 um inside the spine from each    delay
-                                         pin
-clock gates            487 ICGx1         tree builder's gate tree, delay buffers in     gated registers near the
-                                         the branches of gates with short subtrees      mean
-gated registers        about 8,400       one tree below each clock gate                 near the mean
+tile clock pins        8                 H-tree: the spine root (BUFx24) at the centre  boundary registers' mean
+                                         of the pins, one buffer for each half of the   less the tile's insertion
+                                         spine, and one buffer for each column of       delay
+                                         tiles on the spine's centre line, driving the
+                                         column's two pins
+clock gates            494: 433 ICGx3    tree builder's gate tree, delay buffers in     gated registers near the
+                       or ICGx4, 61      the branches of gates with short subtrees,     mean
+                       ICGx1             trimmed to within 35 ps of the mean at SS
+                                         after the tree step
+gated registers        about 8,400       driven by their gate where it has at most 20   near the mean
+                                         registers, else one tree below the gate; a
+                                         gate of more than 128 registers is one gate
+                                         for each group of at most 64
 ungated registers      about 3,460       tree builder's register tree, behind one       near the mean
                                          delay chain that matches the gate tree
 register file clocks   24 pins on 12     one buffer beside each macro's clock pins,     mean less 50 ps
                        macros            fed from the register tree
 =====================  ================  =============================================  ==========================
+
+A gate's clock arrives its own delay and its subtree's ahead of its
+registers, so a gate that drives its registers itself, with a cell strong
+enough for them, is clocked as late as the tree allows, and its enable path
+keeps the most of the period. The clones of a large gate take the same
+enable and shorten the deepest branch, which sets the latency that every
+other branch is padded to. The figures of the clock gates and the clones
+are those of run 41 (Run record: clock-gate enables, tree depth and the
+tile tree).
 
 The boundary registers are the top's registers that drive a tile's inputs or
 load its outputs, directly or through buffers. The tile's insertion delay is
@@ -1004,10 +1019,12 @@ mean register arrival, from which the tile's port budgets count. The tile's own
 tree does not pass through the top, so the delay that matches it must sit in
 the top's branches behind the spine root. The top's tree is built first, and
 its depth is measured. When the tiles' registers are later than the boundary
-registers, delay buffers go in one trunk ahead of the tree builder's roots,
-where every path between two top registers shares them. When the boundary
-registers are later, the delay buffers go ahead of the tile tree's root, where
-every tile shares them. The match is set at SS. The port budgets of section
+registers, delay buffers go in one trunk beside the spine root, ahead of the
+tree builder's roots, where every path between two top registers shares them.
+When the boundary registers are later, the delay buffers go ahead of the two
+half buffers of the tile tree, where every tile shares them. The trunk takes
+its buffers on the side of the first gap only and stops when the gap changes
+sign. The match is set at SS. The port budgets of section
 13.2 count from the mean arrival of all the top's registers.
 
 The SRAM clock pins are placed early by about the macro's hold requirement of
