@@ -175,6 +175,55 @@ leaves a case unhandled.
 |     | branches         | and a hop then needs about 140 ps less the   |          | except at about 500 group changes.           |                            |
 |     |                  | clock-to-output delay.                       |          |                                              |                            |
 +-----+------------------+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+| C9  | Delay trim       | Section 12.2 leaves 5 ps of the 57 ps clock  | serious  | Open. Keep the step_en boundary gates and    | clock report of each       |
+|     | against the      | share on a boundary path once the derate (42 |          | run_en out of the trim, or hold them within  | boundary register at SS;   |
+|     | boundary budget  | ps) and the offset of the means (10 ps) are  |          | 5 ps of the boundary mean, and set the tile  | flat timing of the         |
+|     |                  | spent. A boundary register that the trim     |          | match after the trim.                        | broadcast and run_en paths |
+|     |                  | leaves 35 ps from the boundary mean, on the  |          |                                              | (open)                     |
+|     |                  | operand broadcast whose path uses both 500   |          |                                              |                            |
+|     |                  | ps budgets, has 57 - 42 - 10 - 35 = -30 ps   |          |                                              |                            |
+|     |                  | at SS.                                       |          |                                              |                            |
++-----+------------------+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+| C10 | Trunk stop at    | With the tiles 3 ps later than the boundary  | serious  | The loop adds no buffer while the gap is     | clock report's residual    |
+|     | the sign change  | mean, which passes, one trunk stage of about |          | under 10 ps and keeps the smaller of the     | gap at SS (open)           |
+|     |                  | 20 ps at SS turns the gap to -17 ps and a    |          | last two gaps at a sign change               |                            |
+|     |                  | loop that stops at the sign change stops     |          | (flow/top/cts_post.tcl, section 12.1), so    |                            |
+|     |                  | there; with the 5 ps between the tile's arc  |          | this case adds nothing. A residual of up to  |                            |
+|     |                  | and its registers the broadcast path has 57  |          | 10 ps stays, which the table allows but the  |                            |
+|     |                  | - 42 - 22 = -7 ps, against +7 ps without the |          | 5 ps left on boundary paths does not cover:  |                            |
+|     |                  | buffer.                                      |          | open.                                        |                            |
++-----+------------------+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+| C11 | Match at SS,     | With the top at 420 ps and the tile's arc at | minor    | Open. Budget the FF offset in the boundary   | clock report at FF; flat   |
+|     | offset at FF     | 280 ps, the tile feed is 140 ps at SS.       |          | hold, or build the tile feed and the trunk   | hold at FF on the LLR      |
+|     |                  | Scaled by 280/420, the tiles' registers sit  |          | from the same cells.                         | capture and stream paths   |
+|     |                  | at 93 + 170 = 263 ps at FF against a         |          |                                              | (open)                     |
+|     |                  | boundary mean of 280 ps, -17 ps outside the  |          |                                              |                            |
+|     |                  | FF row; the feed is mostly spine wire, which |          |                                              |                            |
+|     |                  | scales less than cells.                      |          |                                              |                            |
++-----+------------------+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+| C12 | Register file    | The 50 ps early tap scales with the corner:  | minor    | Open. Keep registers that drive macro inputs | clock report per macro at  |
+|     | offset at FF and | -40 ps at SS becomes about -27 ps at FF,     |          | out of the trim, and state the band against  | SS and FF; hold cells on   |
+|     | after the trim   | outside -50 +- 20 ps, while the macro's 50   |          | each macro's own launch registers at each    | the SRAM inputs (open)     |
+|     |                  | ps hold does not scale. A register behind a  |          | corner.                                      |                            |
+|     |                  | small gate that drives a macro input and is  |          |                                              |                            |
+|     |                  | trimmed 35 ps early can clock later than the |          |                                              |                            |
+|     |                  | macro's pin.                                 |          |                                              |                            |
++-----+------------------+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+| C13 | Gate cells and   | Sections 6.1 and 7.6 describe every clock    | minor    | The tree step copies every pin of the gate,  | sign-off equiv and scan-   |
+|     | the clones' test | gate as ICGx1, against 433 ICGx3 and ICGx4   |          | the enable, scan_en and the clock, to each   | check on the final netlist |
+|     | enable           | and the clones of section 12.1. A clone      |          | clone, and names the clone after its gate    | (open)                     |
+|     |                  | built with only the same enable and its test |          | (flow/top/cts_pre.tcl). Section 7.6 states   |                            |
+|     |                  | enable tied low stops its registers in shift |          | the resize and the clones; the wrapper of    |                            |
+|     |                  | whenever the enable, which comes from scan   |          | section 6.1 stays ICGx1 in the RTL.          |                            |
+|     |                  | flops, is 0.                                 |          |                                              |                            |
++-----+------------------+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+| C14 | Uneven clones on | At most 64 registers a clone allows 129      | minor    | Open. Split into equal groups in chain order | shift-mode hold at FF on   |
+|     | scan hops        | registers to split 64 + 64 + 1; the single-  |          | and balance the siblings together.           | the hops between siblings  |
+|     |                  | register clone drives directly, is padded    |          |                                              | (open)                     |
+|     |                  | and may be trimmed 35 ps early (about 21 ps  |          |                                              |                            |
+|     |                  | at FF), and the chain hops from it to a      |          |                                              |                            |
+|     |                  | sibling with no logic between.               |          |                                              |                            |
++-----+------------------+----------------------------------------------+----------+----------------------------------------------+----------------------------+
 
 3. Coverage
 ===========

@@ -689,7 +689,11 @@ selenge_top   ring_clk  1       scan_in[36], scan_out[36]
 
 The top routes each of the 32 tile chains to its own port pair, which gives 37
 pairs. Each clock gate is an ICGx1 behind the clock_gate wrapper, with its
-test enable on scan_en, and the gated registers shift in the shift mode.
+test enable on scan_en, and the gated registers shift in the shift mode. The
+top's tree step resizes a gate to ICGx3 or ICGx4, cells of the same function
+and pins, where the gate drives its registers itself, and splits a large
+gate into clones, each of which takes every pin of the gate: the enable, the
+test enable and the clock (section 12.1).
 
 
 8. Stall
@@ -1023,8 +1027,9 @@ registers, delay buffers go in one trunk beside the spine root, ahead of the
 tree builder's roots, where every path between two top registers shares them.
 When the boundary registers are later, the delay buffers go ahead of the two
 half buffers of the tile tree, where every tile shares them. The trunk takes
-its buffers on the side of the first gap only and stops when the gap changes
-sign. The match is set at SS. The port budgets of section
+its buffers on the side of the first gap only, adds none while the gap is
+under half a buffer's delay (10 ps), and keeps the smaller of the last two
+gaps when the gap changes sign. The match is set at SS. The port budgets of section
 13.2 count from the mean arrival of all the top's registers.
 
 The SRAM clock pins are placed early by about the macro's hold requirement of
