@@ -165,10 +165,13 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_DIGESTS)/final.sha256
 # incremental global route of the changed nets and a detailed route of every
 # signal net on its guides, then the final report, routed timing and GDS
 # again, in the variant eco beside base. The setup and hold margins cover the
-# change from the repair's parasitics to the new route over every endpoint
-# within 100 ps of its limit in run 35e: 36.2 ps of setup and 23.8 ps of hold
-# at worst (Run record: timing and slew shift of the ECO's full route (run 35e)). Hold
-# repair keeps the same setup margin. The 20% slew margin covers the 16.8%
+# change from the repair's parasitics to the new route: the setup margin
+# covers the worst of every endpoint within 100 ps of its limit in run 35e,
+# 36.2 ps (Run record: timing and slew shift of the ECO's full route (run
+# 35e)), and hold repair keeps the same setup margin. The hold margin stays
+# at 10 ps: it left no endpoint negative in run 35e, while the 25 ps that
+# would cover that run's worst shift (23.8 ps, on one port path) put 12,452
+# endpoints under repair in run 37e. The 20% slew margin covers the 16.8%
 # seen on unchanged nets, and the second design repair, on the new global
 # route, keeps 10% of slew.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/selenge_top/eco
@@ -181,7 +184,7 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_DIGESTS)/eco.sha256
 	  ECO_RESULTS_DIR=$(abspath $(TOP_ECO_RESULTS)) \
 	  FLOW_SDC_FILES="$(abspath $(TOP_CONSTRAINTS))" \
 	  ECO_GRT_TCL=$(CURDIR)/flow/top/grt_pre.tcl \
-	  ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=10 ECO_HOLD_MARGIN=25 \
+	  ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=10 ECO_HOLD_MARGIN=10 \
 	  ECO_SETUP_MARGIN=40 ECO_HOLD_SETUP_MARGIN=40 ECO_ROUTE_SLEW_MARGIN=10 \
 	  ECO_CLOCK_SLEW=60 ECO_CLOCK_BUFFER=BUFx4_ASAP7_75t_SL
 	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report
