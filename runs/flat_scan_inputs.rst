@@ -140,8 +140,13 @@ of section 3 and the slew of section 4 take the rest.
 6. Fix for the next rebuild
 ===========================
 
-Each of the three causes has a fix that eases no limit or budget. None has
-been built or judged yet.
+Each of the three causes has a fix that eases no limit or budget. The view
+slew and the port buffers have since been built, and the tile tree is now
+matched in the tree step and routed first at the global route instead of by
+delay cells in the ECO (Run record: input slew of the tile's views; Run
+record: the top rebuilt with the repair at global route (run 37); Run
+record: clock-gate enables, tree depth and the tile tree). Flat timing has
+not run on any of them.
 
 - Tile tree balance: the ECO measures the arrival at the eight tile clock
   pins on the routed extraction and puts the difference between the halves
