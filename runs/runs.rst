@@ -103,6 +103,10 @@ Run    Level         Stage                      WNS (ps)      TNS (ns)   Hold   
 36     selenge_top   global route of run 35's   +15.7         0          -17.9     0         not run    not kept     top_grt_repair.rst
                      tree with the stage's
                      repair
+37     selenge_top   rebuild from synthesis on  -22.8         -0.046     -17.9     0         0          not kept     top_rebuild_37.rst
+                     the new views, repair at
+                     global route, before its
+                     ECO
 38     selenge_top   tree step, gates driving   -48.3         not kept   -26.3     0         not run    not kept     top_clock_gates.rst
                      their registers, global
                      route
@@ -165,7 +169,9 @@ on run 31, timed by the project's routed timing, in a scratch folder.
 Run 35 is release 1.0: ``make signoff`` from an empty build folder on
 commit 70ea96a, with the tile's figures from its sign-off run, the top's
 base from the flow's routed timing and run 35e from the top's sign-off
-run. Runs 36 and 38 to 42 start from run 35's placed or tree database in
+run. Run 37 is the top rebuilt from synthesis in the build folder of
+release 1.0, with the tile's views written again, its figures from the
+flow's routed timing. Runs 36 and 38 to 42 start from run 35's placed or tree database in
 scratch folders and stop at the global route, with global-route parasitics
 in the func mode (run 36 in the flow mode, with scan_en free); run 36's
 detailed route was stopped in its first pass, and run 42 after its tree
