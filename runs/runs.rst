@@ -119,6 +119,9 @@ Run    Level         Stage                      WNS (ps)      TNS (ns)   Hold   
                      stage's repair
 42     selenge_top   tree step, third register  not kept      not kept   not kept  not run   not run    not kept     top_clock_gates.rst
                      file pass, stopped
+43     selenge_top   committed flow on run 37's +1.8          0          -61.5     0         not run    not kept     top_rebuild_37.rst
+                     placement: new tree, port
+                     step, global route
 44     selenge_tile  stage repeats of run 35:   not timed     not timed  not run   0         not run    not kept     repeatability.rst
                      floorplan to global route
 44     selenge_top   stage repeats of run 35:   not timed     not timed  not run   0         not run    not kept     repeatability.rst
@@ -171,7 +174,7 @@ commit 70ea96a, with the tile's figures from its sign-off run, the top's
 base from the flow's routed timing and run 35e from the top's sign-off
 run. Run 37 is the top rebuilt from synthesis in the build folder of
 release 1.0, with the tile's views written again, its figures from the
-flow's routed timing. Runs 36 and 38 to 42 start from run 35's placed or tree database in
+flow's routed timing. Runs 36, 38 to 42 and 43 start from run 35's placed or tree database in
 scratch folders and stop at the global route, with global-route parasitics
 in the func mode (run 36 in the flow mode, with scan_en free); run 36's
 detailed route was stopped in its first pass, and run 42 after its tree

@@ -2,9 +2,9 @@
 .. top_rebuild_37.rst : the top rebuilt with the repair at global route
 .. ===========================================================================
 
-=====================================================================
-Run record: the top rebuilt with the repair at global route (run 37)
-=====================================================================
+==============================================================================
+Run record: the top rebuilt with the repair at global route (runs 37 and 43)
+==============================================================================
 
 1. What ran
 ===========
@@ -101,10 +101,69 @@ buffers and inserted one. Run 43 carries it to the global route.
 Run 37e's results are in section 5 of this record once it has ended.
 
 
-5. What failed or went unchecked
+5. Run 43: the committed flow at the global route
+=================================================
+
+Run 43 takes run 37's global placement through the tree step and the global
+route with the flow as committed after it: the port step that moves every
+port's only buffer, the clock tree of runs 38 to 41 (Run record: clock-gate
+enables, tree depth and the tile tree) and the repair at the global route,
+on eight threads, in a scratch folder. Its clock report at the global
+route's estimate:
+
+::
+
+    latency less the spine root output           415.0      (FF 268.1)
+    tiles against the boundary registers          -1.6      (FF +2.3)
+    spread of the top registers                  111.6      (FF 100.8)
+    register file clocks against the mean        -58.2     -29.6      (FF -45.1 -21.4)
+    Clock-gate enable paths with less than 50.0 ps of setup slack at slow: 14
+      u_llr_reorder/gen_tile[*].u_tile/gen_gather[*].gen_position[*].u_pair_gate/u_icg   10 paths, worst    22.1
+
+The stage's repair ended with setup +1.8 ps on tile 2's scan_in[0], short
+of its 20 ps margin (RSZ-0062), and hold at FF -61.5 ps on
+u_feeder/fd_rev[7] D, no overflow. The table sets the figures beside run
+37's and run 41's at the same stage.
+
+=========================================  ==========  ==========  ==========  ==========
+Figure at the global route (SS)            Budget      Run 37      Run 41      Run 43
+=========================================  ==========  ==========  ==========  ==========
+latency less the spine root output         420 ps      not run     420.7       415.0
+tiles against the boundary registers       ±10 ps      not run     -0.2        -1.6
+spread of the top registers                110 ps      not run     79.8        111.6
+register file clocks against the mean      -70 to -30  not run     -51.5 to    -58.2 to
+                                                                   -26.1       -29.6
+clock-gate enable paths under 50 ps                    not run     17          14
+worst of them                                          not run     +20.3       +22.1
+setup after the stage's repair                         -25.8       +20.3       +1.8
+hold at FF                                             -17.9       -5.8        -61.5
+=========================================  ==========  ==========  ==========  ==========
+
+The clock gates are now clocked with their launch registers (the worst
+enable path's gate 1.0 ps before its launch register, against 168.7 ps in
+run 35e), and the latency and tile budgets hold at both corners. Two
+figures are new misses of this placement:
+
+- The hold miss and most of the spread come from one branch of the tree
+  builder's: clkbuf_4_7__f_clk at x 142.9 um drives the leaf buffer of the
+  stream gate's first group at x 12.2 um over 43.8 fF, which takes 133.4 ps
+  at FF and reaches that leaf at 320.1 ps of slew at SS. In run 41, on run
+  35's placement, the same leaf hung 47 um from its parent. The tree step
+  does not yet check its branches' lengths.
+- The scan inputs into tile 2 still sit at the margin: the port's buffer is
+  now at its pin, but the path from the south-edge port to the tile's upper
+  row, with the tile's check at 80 ps of slew, leaves +1.8 ps. These inputs
+  act only in scan shift, where scan_en is 1; in func, where scan_en is
+  held at 0, a false path from scan_in[0] to [31] would need its proof or a
+  bench assertion first, and none is written.
+
+No detailed route ran on run 43.
+
+
+6. What failed or went unchecked
 ================================
 
-- No sign-off run, flat timing or own check ran on run 37 or 37e.
+- No sign-off run, flat timing or own check ran on runs 37, 37e or 43.
 - The tile was not rebuilt: its ECO and sign-off are run 35's, and only
   its views were written again.
 - The hold at FF got worse before the ECO (26 endpoints, -17.9 ps), on
