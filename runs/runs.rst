@@ -119,9 +119,9 @@ Run    Level         Stage                      WNS (ps)      TNS (ns)   Hold   
                      stage's repair
 42     selenge_top   tree step, third register  not kept      not kept   not kept  not run   not run    not kept     top_clock_gates.rst
                      file pass, stopped
-43     selenge_top   committed flow on run 37's +1.8          0          -61.5     0         not run    not kept     top_rebuild_37.rst
-                     placement: new tree, port
-                     step, global route
+43     selenge_top   committed flow on run      +1.8          0          -61.5     0         not run    not kept     top_rebuild_37.rst
+                     37's placement: new tree,
+                     port step, global route
 44     selenge_tile  stage repeats of run 35:   not timed     not timed  not run   0         not run    not kept     repeatability.rst
                      floorplan to global route
 44     selenge_top   stage repeats of run 35:   not timed     not timed  not run   0         not run    not kept     repeatability.rst
