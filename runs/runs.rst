@@ -107,6 +107,8 @@ Run    Level         Stage                      WNS (ps)      TNS (ns)   Hold   
                      the new views, repair at
                      global route, before its
                      ECO
+37e    selenge_top   ECO of run 37, new         -21.9         -0.032     +7.9      0         0          not kept     top_rebuild_37.rst
+                     margins and reading order
 38     selenge_top   tree step, gates driving   -48.3         not kept   -26.3     0         not run    not kept     top_clock_gates.rst
                      their registers, global
                      route
@@ -174,7 +176,7 @@ commit 70ea96a, with the tile's figures from its sign-off run, the top's
 base from the flow's routed timing and run 35e from the top's sign-off
 run. Run 37 is the top rebuilt from synthesis in the build folder of
 release 1.0, with the tile's views written again, its figures from the
-flow's routed timing. Runs 36, 38 to 42 and 43 start from run 35's placed or tree database in
+flow's routed timing; run 37e is its ECO, timed the same way. Runs 36, 38 to 42 and 43 start from run 35's placed or tree database in
 scratch folders and stop at the global route, with global-route parasitics
 in the func mode (run 36 in the flow mode, with scan_en free); run 36's
 detailed route was stopped in its first pass, and run 42 after its tree

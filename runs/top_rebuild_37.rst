@@ -25,7 +25,8 @@ carries, against run 35:
 - the clock tree of release 1.0.
 
 Its ECO (run 37e) ran the committed ECO script with the new margins, called
-directly on the base route, as ``make top-eco`` does. Twelve threads were
+directly on the base route with the arguments of ``make top-eco``, and was
+timed by the flow's routed timing; no sign-off run followed. Twelve threads were
 pinned at every stage, as in the flow; the machine carried other runs at
 lower priority beside it, which set its times.
 
@@ -98,7 +99,65 @@ buffers and inserted one. Run 43 carries it to the global route.
 4. The ECO
 ==========
 
-Run 37e's results are in section 5 of this record once it has ended.
+Run 37e is the ECO of run 37 with the committed ECO script: the constraints
+read after the extraction, a 40 ps setup margin that hold repair keeps too,
+and a 10 ps hold margin. A first start with a 25 ps hold margin reported
+``Found 12452 endpoints with hold violations`` and was stopped, and the
+hold margin went back to 10 ps. The ECO's repair read the base route's
+figures exactly as the flow's routed timing had given them (-22.84 and
+-17.88 ps), where before the change to the reading order it read port
+paths up to 14.7 ps away from them. Its lines:
+
+::
+
+    worst slack max -22.84
+    worst slack min -17.88
+    [INFO RSZ-0038] Inserted 3 buffers in 3 nets.
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    [INFO RSZ-0046] Found 719 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 472 hold buffers.
+    worst slack max -22.84
+    worst slack min 10.00
+    ECO: 1351 nets changed in both repairs.
+    ECO: 71970 nets keep the base route's guides.
+    ECO: detailed route, 0 markers.
+
+The detailed route ended clean after eight passes; the ECO took 64 minutes
+to its 6_report. The project's routed timing of the ECO database:
+
+::
+
+    mode   corner check    worst_ps     total_ps  failing
+    func   slow   setup       -21.9        -31.5        2
+    func   slow   hold         17.6          0.0        0
+    func   fast   setup       176.0          0.0        0
+    func   fast   hold          7.9          0.0        0
+    func   electrical violations 0
+    shift  slow   setup       886.9          0.0        0
+    shift  fast   hold          7.9          0.0        0
+    shift  electrical violations 0
+
+The two failing endpoints are tile 2's scan_in[3] and scan_in[0], the class
+of section 3 that the port step's second version addresses. Every other
+endpoint meets setup by 38.3 ps or more at SS: the feeder arbiter's grant
+registers (+38.3 ps) and the first clock-gate enable (+40.0 ps) come next.
+The table sets run 37e beside run 35e.
+
+==================================  ==================  ==================
+Figure (ECO route, extracted)       Run 35e             Run 37e
+==================================  ==================  ==================
+setup at SS, worst                  -11.9 ps            -21.9 ps (tile 2's
+                                                        scan inputs)
+setup at SS, other endpoints        -11.9 ps            +38.3 ps
+hold at FF, worst                   +1.4 ps             +7.9 ps
+pins over the slew limit            2                   0
+hold buffers of the ECO             751                 472
+nets changed by the ECO             1,903               1,351
+==================================  ==================  ==================
+
+The clock report of run 37e, on release 1.0's tree, gives 482.6 ps of
+latency below the spine root's output and the tiles +13.2 ps from the
+boundary registers at SS, both outside their budgets, as in run 35e.
 
 
 5. Run 43: the committed flow at the global route
