@@ -97,9 +97,20 @@ set_output_delay {*}$spine_clock -max $outside_max $llr_outputs
 set_output_delay {*}$spine_clock -min $outside_min $llr_outputs
 
 # Scan ports
-set scan_inputs [get_ports {scan_en scan_in*}]
+set scan_enable [get_ports scan_en]
+set_input_delay {*}$spine_clock -max $outside_max $scan_enable
+set_input_delay {*}$spine_clock -min $outside_min $scan_enable
+
+# Each scan input comes from its own top port across the spine, which holds
+# it for at least 60 ps after the spine clock. With a minimum of 0, the tile's
+# hold repair put three to five buffers between each scan input and its chain
+# head (about 120 ps at SS), and tile 2's scan inputs missed setup in the top.
+# The top's hold checks at the tile pins, through the views' hold arcs, and
+# flat timing judge this share.
+set scan_inputs [get_ports scan_in*]
+set scan_min    60
 set_input_delay {*}$spine_clock -max $outside_max $scan_inputs
-set_input_delay {*}$spine_clock -min $outside_min $scan_inputs
+set_input_delay {*}$spine_clock -min $scan_min    $scan_inputs
 
 set scan_outputs [get_ports scan_out*]
 set_output_delay {*}$spine_clock -max $outside_max $scan_outputs

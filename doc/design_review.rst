@@ -154,7 +154,9 @@ leaves a case unhandled.
 |     | tile boundary    | tile register at the tile edge through a few |          | are 0, so the tile checks its own hold. The  |                            |
 |     | unbudgeted       | um of wire, and the derate and offset ask 67 |          | top's hold repair adds the rest, and         |                            |
 |     |                  | ps plus the hold time at SS.                 |          | sign-off times hold at FF on every boundary  |                            |
-|     |                  |                                              |          | path.                                        |                            |
+|     |                  |                                              |          | path. The scan inputs take a minimum of 60   |                            |
+|     |                  |                                              |          | ps instead (section 13.1), judged the same   |                            |
+|     |                  |                                              |          | way.                                         |                            |
 +-----+------------------+----------------------------------------------+----------+----------------------------------------------+----------------------------+
 | C5  | Tile port delays | 500 ps against the tile's ideal clock pin    | minor    | The tile's constraints count every port      | tile sign-off (run 20)     |
 |     | without a clock  | would ignore its 280 ps insertion delay.     |          | budget from its registers' mean clock        |                            |

@@ -309,7 +309,7 @@ lo_lane   out  1      clk    south  500 ps  its lane
 lo_pos    out  8      clk    south  500 ps  its symbol position in the segment, 0 to 255
 lo_llr    out  10     clk    south  500 ps  [4:0] first bit's LLR, [9:5] second bit's LLR
 scan_en   in   1      clk    south          scan enable and test enable of the clock gates
-scan_in   in   4      clk    south          scan data in, shift mode only
+scan_in   in   4      clk    south          scan data in, shift mode only; held 60 ps after clk
 scan_out  out  4      clk    south          scan data out, shift mode only
 ========  ===  =====  =====  =====  ======  =======================================================
 

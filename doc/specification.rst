@@ -1092,7 +1092,15 @@ tile's constraints set an input and an output delay of 500 ps at every signal
 port, counted from the mean clock arrival of the tile's registers, with a
 minimum of 0. Its own paths
 then have the rest of the period less the uncertainty, 578 ps, which holds the
-500 ps inside with room for setup. Flat timing across the hierarchy checks the
+500 ps inside with room for setup.
+
+The scan inputs are the exception to the minimum: each comes from its own top
+port across the spine, and the tile takes it as held for at least 60 ps after
+the spine clock, in both modes. With a minimum of 0 the tile's hold repair put
+three to five buffers between each scan input and its chain head, about 120
+ps at SS, and the four scan inputs of the tile farthest from their ports
+missed setup in the top. The top's hold checks at the tile pins, through the
+views' hold arcs, and flat timing judge the top's share. Flat timing across the hierarchy checks the
 outside part. The operand broadcast
 and run_en are the longest of these paths, because they reach all eight tiles.
 

@@ -39,6 +39,22 @@ model = ["rtl/macros/fakeregfile_128x64.v"]
 # Port budgets of the spine interface
 # ----------------------------------------------------------------------------
 
+# The scan inputs come from top ports across the spine, which hold each one
+# at least 60 ps past the spine clock (specification section 13.1).
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["func"]
+input_ns  = [0.06, 0.5]
+driver   = "BUFx2_ASAP7_75t_R"
+load_ff  = 5
+
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["shift"]
+input_ns  = [0.06, 5.0]
+driver   = "BUFx2_ASAP7_75t_R"
+load_ff  = 5
+
 # Every spine-tile path is registered at both ends, with 500 ps outside the tile.
 [[timing.port]]
 name     = "*"
