@@ -128,6 +128,16 @@ Run    Level         Stage                      WNS (ps)      TNS (ns)   Hold   
                      floorplan to global route
 44     selenge_top   stage repeats of run 35:   not timed     not timed  not run   0         not run    not kept     repeatability.rst
                      clock tree, global route
+45     selenge_tile  make signoff from an       +64.5         0          +13.5     0         0          6,139        release_1_1_build.rst
+                     empty build folder on
+                     efb840b
+45     selenge_top   rebuild from synthesis on  -3.6          -0.004     -11.0     0         0          not kept     release_1_1_build.rst
+                     run 45's views, before
+                     its ECO
+45e    selenge_top   ECO of run 45              -6.8          -0.009     +7.9      0         0          not kept     release_1_1_build.rst
+46     selenge_tile  tree stage on run 45's     +57.4         0          +13.2     not run   not run    not kept     tile_scan_hold.rst
+                     placement, scan inputs'
+                     60 ps minimum
 =====  ============  =========================  ============  =========  ========  ========  =========  ===========  ==================================
 
 Up to run 8, timing is at global placement with ideal clocks, and the
@@ -181,4 +191,10 @@ scratch folders and stop at the global route, with global-route parasitics
 in the func mode (run 36 in the flow mode, with scan_en free); run 36's
 detailed route was stopped in its first pass, and run 42 after its tree
 step. Run 44 repeats single stages of run 35 from run 35's own inputs, in
-scratch folders; its overflow is the global routes'.
+scratch folders; its overflow is the global routes'. Run 45 is ``make signoff``
+from an empty build folder on commit efb840b, with the tile's figures from
+its sign-off run, the top's base from the flow's routed timing and run
+45e's setup from the top's sign-off run; its hold is the flow's routed
+timing at FF. Run 46 is the tile's placement repair and tree stages on run
+45's global placement in a scratch folder, with the scan inputs' 60 ps
+minimum, timed after the stage's repair.
