@@ -213,7 +213,7 @@ leaves a case unhandled.
 +-----+------------------+----------------------------------------------+----------+----------------------------------------------+----------------------------+
 | C13 | Gate cells and   | Sections 6.1 and 7.6 describe every clock    | minor    | The tree step copies every pin of the gate,  | sign-off equiv and scan-   |
 |     | the clones' test | gate as ICGx1, against 433 ICGx3 and ICGx4   |          | the enable, scan_en and the clock, to each   | check on the final netlist |
-|     | enable           | and the clones of section 12.1. A clone      |          | clone, and names the clone after its gate    | (open)                     |
+|     | enable           | and the clones of section 12.1. A clone      |          | clone, and names the clone after its gate    | (run 45: both pass)        |
 |     |                  | built with only the same enable and its test |          | (flow/top/cts_pre.tcl). Section 7.6 states   |                            |
 |     |                  | enable tied low stops its registers in shift |          | the resize and the clones; the wrapper of    |                            |
 |     |                  | whenever the enable, which comes from scan   |          | section 6.1 stays ICGx1 in the RTL.          |                            |

@@ -41,9 +41,9 @@ tile, release run                      03:01     03:19     18 min
 top, synthesis to the base GDS         02:30     04:35     2 h 05 min
 top, global route with its repair      02:59     03:29     30 min
 top, detailed route of the base        03:29     04:23     54 min
-top, ECO to its GDS                    04:36
-top, sign-off run
-flat timing
+top, ECO to its GDS                    04:36     05:53     1 h 17 min
+top, sign-off run                      05:53     06:30     37 min
+flat timing                            06:30     06:42     12 min
 own checks, three at a time
 ``make signoff``, whole                00:26
 =====================================  ========  ========  ==========
@@ -177,13 +177,11 @@ electrical checks are met in both modes. The clock report after the ECO:
          0 ps       0
 
 
-6. The top's sign-off run
-=========================
+6. Sign-off runs, flat timing and own checks
+============================================
 
-The top's sign-off run inside ``make signoff`` started at 05:53 on run
-45e. Its slack check failed on tile 2's scan inputs, and every other check
-that had ended by 06:17 passed, electrical, equiv, clocks, lvs, ir and
-gatesim among them:
+The top's sign-off run inside ``make signoff`` ran from 05:53 to 06:30 on
+run 45e and failed one check, slack, on tile 2's scan inputs:
 
 ::
 
@@ -193,11 +191,52 @@ gatesim among them:
     PASS  equiv        6 of 6 items passed, 215 s
             note: compared only with scan_en = 0, test_mode = 0
     PASS  clocks       16 of 16 items passed, 1021 s
+    PASS  drc          3 of 3 items passed, 2170 s
+    figures: bench_window=16 bench_cycles_per_4096=576 synth_cells=66461 die_area_um2=1.1891e+05 core_area_um2=1.1593e+05 cell_area_um2=10784 wire_length_um=6.1632e+05 power_mw=281.64 period_ns=1.111 setup_slack_ns=-0.00683 hold_slack_ns=0.006807 timed_endpoints=53241 exceptions=10 excepted_endpoints=46
+    SIGNOFF FAIL selenge_top (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, faults, record
 
 Sign-off reads the scan_in[1] path 0.8 ps better than the flow's routed
-timing (-7.6 ps). The equiv check compared the final netlist, with the tree
-step's cloned and resized clock gates, against the synthesized one, with
-scan_en and test_mode at 0, and passed.
+timing (-7.6 ps), and the same path has +108.4 ps at TT. Its equiv check
+proved all 11,850 registers' next states, clocks and resets of the final
+netlist, with the tree step's cloned and resized clock gates, equal to the
+synthesized netlist's, with scan_en and test_mode at 0. Its clocks check
+read at most 43.5 ps of slew at TT on any register clock pin, and the port
+registers within 39.6 ps of the mean at SS.
+
+Flat timing of the top with its eight tiles passed in both modes at both
+corners, and its four negative cases failed as they should:
+
+::
+
+    mode   corner   setup ps    setup TNS   hold ps   hold TNS   cross su   cross hd   uncons  unannot  status
+    func   slow        9.35         0.00     12.94       0.00       9.35      55.11        0        0  PASS
+    func   fast      183.26         0.00      6.81       0.00     183.26       7.64        0        0  PASS
+    shift  slow      886.81         0.00     12.94       0.00    4453.34      55.11        0        0  PASS
+    shift  fast      997.80         0.00      6.81       0.00    4627.26       7.64        0        0  PASS
+    FLAT TIMING PASS
+    negative flat timing: 4 of 4 cases fail as they should
+
+Its worst setup, +9.35 ps in func at SS, is on the paths from the scan
+ports into tile 2 ("cross su"), where the top with the tile's view reads
+-6.8 ps. The view takes each scan input's setup check at the 80 ps slew
+that it sets as the limit, while the top delivers less at those pins, so
+the view is the more pessimistic of the two by about 16 ps on these paths.
+The tile-to-reorder hold paths are among those flat timing reads, within
+its hold of +6.81 ps at FF.
+
+The own checks ran three at a time beside the top's sign-off run. Their
+verdicts from the log of ``make signoff``, each after its negative tests
+had failed as they must:
+
+::
+
+    SCAN SHIFT PASS: 5 top chains, 4 tile chains alone and 32 through the top ports, 11850 + 5199 flops, both negative tests fail (6_final.odb and 6_final.odb, 318 s)
+    XPROP CHECK PASS: no unknown control output after the minimum resets at either level, 4 negative tests fail as meant (28 s)
+    tile utilization (cells and taps)    62% +- 2 points        60.2% (59.8% without taps, core 10264 um2)           PASS
+    SLVT share, selenge_tile             at most 32%            21.7% (9672 of 44646 cells)                          PASS
+    SLVT share, selenge_top              at most 32%            19.0% (13813 of 72625 cells)                         PASS
+    channels between tiles               at most 10 um          9.936 um widest (u_tile_6 to u_tile_7), 6 channels   PASS
+    stall bound                          within 3 cycles        3 cycles worst, 65 stalls x 8 tiles, 520 at worst    PASS
 
 
 7. The ECO's clock pins
@@ -222,3 +261,58 @@ from 71.0 ps on the base route to 97.4 ps after the ECO, and the latest
 gated register from 529.4 to 555.7 ps at SS. The spread still meets its 110
 ps budget. The fix is to take the pin list from a session at the typical
 corner; it is not built, and this record is its reason.
+
+
+8. Verdict and what stays open
+==============================
+
+The table gives the verdicts of run 45.
+
+==================================  =====================================================
+Part                                Verdict
+==================================  =====================================================
+selenge_tile, sign-off              SIGNOFF PASS (27 checks; 28 in the release run)
+selenge_top, sign-off               SIGNOFF FAIL: slack (-6.8 ps on 2 endpoints)
+flat timing                         FLAT TIMING PASS, both modes at both corners
+own checks                          scan-check, xprop-check and the targets pass
+==================================  =====================================================
+
+The table compares run 45 with release 1.0 (run 35).
+
+==============================  ====================================  ====================================
+Figure                          Run 35                                Run 45
+==============================  ====================================  ====================================
+top setup at SS, sign-off       -11.9 ps, clock-gate enable           -6.8 ps, tile 2's scan inputs
+top setup, other endpoints      not given                             +26.1 ps or more (flow's timing)
+top hold at FF, sign-off        +1.4 ps                               +6.8 ps
+top pins over a slew limit      2                                     0
+flat timing, setup at SS        -11.9 ps                              +9.35 ps
+flat timing, hold at FF         +1.3 ps                               +6.81 ps
+latency less the spine root     467.9 ps                              408.1 ps
+tiles against the boundary      +18.8 ps                              +8.0 ps
+spread of the top registers     92.9 ps                               97.4 ps
+register files against mean     -40.1 ps (latest)                     -67.7 to -28.7 ps
+==============================  ====================================  ====================================
+
+What stays open after run 45, with its figures:
+
+- Top setup: -6.8 ps and -2.4 ps at SS on tile 2's scan_in[1] and [2], by
+  the top's sign-off run with the tile's views. Flat timing reads the same
+  paths at +9.3 ps. The tile's 60 ps scan input minimum, committed after
+  run 45, removes the tile's hold buffers from these paths; it was judged
+  only at the tile's tree stage (Run record: hold buffers on the tile's
+  scan inputs), and neither level has been built with it.
+- The register files' band of specification section 12.2: the latest
+  register file clock is 28.7 ps before the mean at SS after the ECO
+  (25.7 ps on the base route), against at least 30 ps.
+- The tile tree's halves: flat timing puts the east tiles' registers 42.2
+  to 47.2 ps before the top's registers and the west ones 13.1 to 20.9 ps
+  before, so the halves still differ by about 28 ps. The clock report's
+  figure, the tiles' mean against the boundary registers (+8.0 ps), meets
+  its budget.
+- The ECO's clock pin buffers are judged at SS instead of TT (section 7).
+- llr_ready: its port paths pass sign-off in run 45, and its clock offset
+  was not read again.
+- Review findings C9 to C12 and C14 of the design review stay open.
+- Only one complete build of efb840b ran, so the spread between builds of
+  one commit is not measured on this flow.
