@@ -237,6 +237,7 @@ had failed as they must:
     SLVT share, selenge_top              at most 32%            19.0% (13813 of 72625 cells)                         PASS
     channels between tiles               at most 10 um          9.936 um widest (u_tile_6 to u_tile_7), 6 channels   PASS
     stall bound                          within 3 cycles        3 cycles worst, 65 stalls x 8 tiles, 520 at worst    PASS
+    standard-cell power while stalled    at most 18% of full    8.3% (19.304 mW stalled, 233.040 mW full)            PASS
 
 
 7. The ECO's clock pins
