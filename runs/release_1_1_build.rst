@@ -44,8 +44,8 @@ top, detailed route of the base        03:29     04:23     54 min
 top, ECO to its GDS                    04:36     05:53     1 h 17 min
 top, sign-off run                      05:53     06:30     37 min
 flat timing                            06:30     06:42     12 min
-own checks, three at a time
-``make signoff``, whole                00:26
+own checks, three at a time            05:53     07:19     1 h 25 min
+``make signoff``, whole                00:26     07:19     6 h 52 min
 =====================================  ========  ========  ==========
 
 
@@ -224,7 +224,9 @@ the view is the more pessimistic of the two by about 16 ps on these paths.
 The tile-to-reorder hold paths are among those flat timing reads, within
 its hold of +6.81 ps at FF.
 
-The own checks ran three at a time beside the top's sign-off run. Their
+``make signoff`` exited 2, since the top's sign-off run failed. The own
+checks ran three at a time beside the top's sign-off run; the stalled
+power, with its negative run, took most of their time. Their
 verdicts from the log of ``make signoff``, each after its negative tests
 had failed as they must:
 
