@@ -22,7 +22,9 @@ was stopped in the top's detailed route. The analyses were:
   the worst setup paths and the clock net behind them;
 - run 48: the top from synthesis through its global route on run 47's tile
   views, with the RTL of 3631b2f and the flow of 0c3bd93, in a scratch
-  folder, to see whether the RTL change moved the route (section 5).
+  folder, to see whether the RTL change moved the route (section 5);
+- the register clock pins of every clock net on the tree databases of runs
+  47 and 48, read with OpenDB: the span of each net's pins.
 
 
 2. The legalizer after the repair
@@ -110,13 +112,44 @@ global route's parasitics that stops the stage. None of them was tried.
 5. Run 48: the same flow on the RTL of 3631b2f
 ==============================================
 
-Run 48 had not reached its global route when this record was written.
+Run 48 repeated the top's stages through the global route with the RTL of
+3631b2f and run 47's flow and tile views. Its synthesis has 66,481 cells
+against run 47's 66,886; the mapping differs across the whole netlist, not
+only in the feeder's changed logic, for example 4,601 NAND2x1 cells of the
+regular threshold voltage against 4,367. At the tree stage it has as many
+long clock nets as run 47 (99 over 20 um, 8 over 50 um, one leaf of the
+stream clock's clone 96.8 um wide). Its global route cleared its overflow
+after 10 extra iterations, against run 47's 40, and before the repair it
+had:
+
+::
+
+    GRT repair: before
+    worst slack max -1.7
+    worst slack min -18.2
+    tns max -1.7
+
+After the stage's repair it had:
+
+::
+
+    GRT repair: after
+    worst slack max 25.9
+    worst slack min -18.2
+    tns max 0.0
+
+and two data pins of the ring reset over the slew limit (508 ps against
+320 ps), which the stage's repair left; run 48 stopped there. The same flow therefore routes the
+earlier netlist without the detour. The
+difference between the two netlists is small and spread out, and the
+change in congestion follows from the placement that it led to; one sample
+of each does not show whether the mended RTL always places this way.
 
 
 6. What is not done
 ===================
 
 - The top with the mended RTL has no routed database and no sign-off run.
-- The cause of the extra congestion against run 45, whose global route
-  with the same flow cleared its overflow and left -36.3 ps after the
-  repair, is not known; the top's synthesis grew by 425 cells to 66,886.
+- Why the mended netlist places into a more congested feeder than the
+  earlier one (run 48) is not known; no second placement of either netlist
+  was run.
