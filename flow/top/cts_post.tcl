@@ -160,6 +160,138 @@ global_connect
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Leaf span
+# ----------------------------------------------------------------------------
+
+# The tree builder clustered registers from both sides of the feeder's
+# register files under one leaf buffer. In run 47 such a leaf of the stream
+# clock spanned 54 um across them, and the global route, short of tracks
+# there, took its net 590 um round (1,884 ps of clock slew at the registers).
+# A leaf whose loads span more than the limit, which the 54 um between the
+# spine's register rows exceeds, is split at the widest gap between them
+# along its longer side, and a copy of its buffer on the same input drives
+# the far part. Each buffer moves to its part's centre, so the
+# leaf keeps its depth and every part stays short.
+set leaf_span_limit [ord::microns_to_dbu 40.0]
+
+# Input pins of a leaf net: one that drives a register clock pin and no
+# macro or tile. Its other loads are clock inverters and buffers.
+proc leaf_sinks {net} {
+  set sinks     {}
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} {
+      return {}
+    }
+    if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+      incr registers
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $iterm $x $y]
+  }
+  if {$registers == 0} {
+    return {}
+  }
+  return $sinks
+}
+
+# Larger of the two sides of the sinks' box
+proc sink_span {sinks} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  return [tcl::mathfunc::max \
+    [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+# Parts of at most the limit's span, cut at the widest gap each time
+proc sink_parts {sinks limit} {
+  if {[llength $sinks] < 2 || [sink_span $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs    [lmap sink $sinks {lindex $sink 1}]
+  set ys    [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set depth [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis  [expr {$width >= $depth ? 1 : 2}]
+  set order [lsort -integer -index $axis $sinks]
+  set cut   1
+  set gap   -1
+  for {set index 1} {$index < [llength $order]} {incr index} {
+    set step [expr {[lindex $order $index $axis] - [lindex $order [expr {$index - 1}] $axis]}]
+    if {$step > $gap} {
+      set gap $step
+      set cut $index
+    }
+  }
+  return [concat [sink_parts [lrange $order 0 [expr {$cut - 1}]] $limit] \
+                 [sink_parts [lrange $order $cut end] $limit]]
+}
+
+# Buffer placed at the centre of its part
+proc place_at_part {inst part} {
+  set master [$inst getMaster]
+  set xs [lmap sink $part {lindex $sink 1}]
+  set ys [lmap sink $part {lindex $sink 2}]
+  set x  [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - [$master getWidth] / 2}]
+  set y  [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] - [$master getHeight] / 2}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+set split_leaves 0
+set leaf_copies  0
+set widest_leaf  0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set sinks [leaf_sinks $net]
+  if {[llength $sinks] < 2 || [sink_span $sinks] <= $leaf_span_limit} {
+    continue
+  }
+  set widest_leaf [tcl::mathfunc::max $widest_leaf [sink_span $sinks]]
+
+  # First part keeps the buffer
+  set buffer [$driver getInst]
+  set input  [[$buffer findITerm A] getNet]
+  set parts  [sink_parts $sinks $leaf_span_limit]
+  place_at_part $buffer [lindex $parts 0]
+
+  # Other parts: a copy each
+  foreach part [lrange $parts 1 end] {
+    set part_net [odb::dbNet_create $block clock_leaf_$leaf_copies]
+    $part_net setSigType CLOCK
+    set copy [odb::dbInst_create $block [$buffer getMaster] clock_leaf_copy_$leaf_copies]
+    $copy setSourceType TIMING
+    [$copy findITerm A] connect $input
+    [$copy findITerm Y] connect $part_net
+    foreach sink $part {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $part_net
+    }
+    place_at_part $copy $part
+    incr leaf_copies
+  }
+  incr split_leaves
+}
+
+global_connect
+utl::info FLW 33 [format "Leaf span: %d leaves wider than %.1f um split by %d buffer copies, widest %.1f um" \
+  $split_leaves [ord::dbu_to_microns $leaf_span_limit] $leaf_copies [ord::dbu_to_microns $widest_leaf]]
+
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Skew trim
 # ----------------------------------------------------------------------------
 

@@ -73,6 +73,55 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# ----------------------------------------------------------------------------
+# Register clock slew
+# ----------------------------------------------------------------------------
+
+# The ECO repairs slew on the extracted parasitics, but a clock net that the
+# global route took far round cannot be mended there: in run 47 one leaf of
+# the stream clock reached 1,884 ps at seven registers, and the run went on
+# into the detailed route. The stage therefore stops when a register clock
+# pin exceeds the slow library's max_transition, the limit that the design
+# repair meets on every other pin.
+set clock_slew_limit 320.0
+
+set block        [ord::get_db_block]
+set clock_pins   0
+set over_limit   0
+set worst_slew   0.0
+set worst_pin    ""
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isInputSignal] || [$master isBlock] || ![$master isSequential]} {
+      continue
+    }
+    set pin  [sta::find_pin [$iterm getName]]
+    set slew [get_property $pin slew_max]
+    incr clock_pins
+    if {$slew > $clock_slew_limit} {
+      incr over_limit
+    }
+    if {$slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_pin  [$iterm getName]
+    }
+  }
+}
+
+if {$clock_pins == 0} {
+  utl::error FLW 43 "Clock slew: no register clock pin found on a clock net."
+}
+set summary [format "Clock slew: %d of %d register clock pins over %.0f ps, worst %.1f ps at %s" \
+  $over_limit $clock_pins $clock_slew_limit $worst_slew $worst_pin]
+if {$over_limit > 0} {
+  utl::error FLW 42 $summary
+}
+utl::info FLW 44 $summary
+
 # The detailed route reads the guides from the database; the guide file is
 # written again so that it matches them.
 write_guides $::env(RESULTS_DIR)/route.guide
