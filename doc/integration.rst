@@ -157,9 +157,12 @@ symbols every 2·(256 + 2W) = 576 cycles, which the bench's workload run
 (run 35). At 0.9 GHz this is 6.40 Gsymbol/s, which covers the
 5.6 Gsymbol/s of one dimension with 14.3% margin. The block holds this
 rate when the equalizer offers at least 512 beats in every 576 cycles and
-the decoder takes LLR beats at the same rate. An average of 0.889 beats a
-cycle with random gaps is not enough: the block then loses cycles until its
-sample buffer has filled.
+llr_ready is low in at most one of any nine consecutive cycles. Other
+patterns of llr_ready, such as low cycles in bursts, set the slot-ownership
+hold of the Selenge-MAP Specification, section 8.3, which stalls the tiles
+and costs cycles in each block of 4,096 symbols. On the input side, an
+average of 0.889 beats a cycle with random gaps is not enough: the block
+then loses cycles until its sample buffer has filled.
 
 Both data ports use valid and ready. The equalizer must hold a beat until it
 is taken, and the block may lower smp_ready at any cycle. When the decoder
