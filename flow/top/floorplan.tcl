@@ -171,11 +171,13 @@ proc ports {args} {
   return [lsort -dictionary -unique $names]
 }
 
-# Scan ports of tile chains: bits 4t to 4t+3 of scan_in and scan_out.
-proc tile_scan_ports {tile} {
+# Scan ports of tile chains: bits 4t to 4t+3 of each kind, in bit order.
+proc tile_scan_ports {tile {kinds {scan_in scan_out}}} {
   set names {}
   for {set bit [expr {4 * $tile}]} {$bit < 4 * $tile + 4} {incr bit} {
-    lappend names "scan_in\[$bit\]" "scan_out\[$bit\]"
+    foreach kind $kinds {
+      lappend names "$kind\[$bit\]"
+    }
   }
   return $names
 }
@@ -188,11 +190,16 @@ place_pin_row [ports llr_*] M6 east [expr {$spine_bottom + 2.0}] [expr {$spine_t
 
 # South edge at the channel mouths only: over the lower tiles only M7 is free,
 # so a pin under a tile reaches the spine through the bottom strip and the
-# channels anyway. The west mouth takes the top's own chains (bits 32 to 36),
-# the chains of tiles 0, 1, 4 and 5, the resets and the test controls; the
-# centre mouth the operand port with clk in its middle; the east mouth the
-# register ring with its clock and reset and the chains of tiles 2, 3, 6
-# and 7.
+# channels anyway. A tile's scan inputs lie 5 um from its west end and its
+# scan outputs 5 um from its east end, so each port goes to the mouth
+# nearest its tile pin. In run 49 the scan outputs of tiles 1 and 5 ran 88 um
+# west to the west mouth, and scan_out[7] missed setup by 72.7 ps at the
+# routed base. The west mouth takes the top's own chains (bits 32 to 36), the
+# chains of tiles 0 and 4, the resets, the test controls and the scan inputs
+# of tiles 1 and 5; the centre mouth the scan outputs of tiles 1 and 5, the
+# operand port with clk in its middle and the scan inputs of tiles 2 and 6;
+# the east mouth the scan outputs of tiles 2 and 6, the register ring with
+# its clock and reset and the chains of tiles 3 and 7.
 set own_scan_ports {}
 for {set bit 32} {$bit <= 36} {incr bit} {
   lappend own_scan_ports "scan_in\[$bit\]" "scan_out\[$bit\]"
@@ -203,10 +210,13 @@ set operand_half  [expr {[llength $operand_ports] / 2}]
 
 set mouth_groups [list \
   [concat $own_scan_ports [tile_scan_ports 0] [tile_scan_ports 4] \
-          {rst_n scan_en test_mode} [tile_scan_ports 1] [tile_scan_ports 5]] \
-  [concat [lrange $operand_ports 0 [expr {$operand_half - 1}]] {clk} \
-          [lrange $operand_ports $operand_half end]] \
-  [concat [tile_scan_ports 2] [tile_scan_ports 6] \
+          {rst_n scan_en test_mode} \
+          [tile_scan_ports 1 scan_in] [tile_scan_ports 5 scan_in]] \
+  [concat [tile_scan_ports 1 scan_out] [tile_scan_ports 5 scan_out] \
+          [lrange $operand_ports 0 [expr {$operand_half - 1}]] {clk} \
+          [lrange $operand_ports $operand_half end] \
+          [tile_scan_ports 2 scan_in] [tile_scan_ports 6 scan_in]] \
+  [concat [tile_scan_ports 2 scan_out] [tile_scan_ports 6 scan_out] \
           [ports ring_in_*] {ring_clk ring_rst_n} [ports ring_out_*] \
           [tile_scan_ports 3] [tile_scan_ports 7]]]
 
