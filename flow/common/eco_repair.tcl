@@ -197,7 +197,10 @@ proc legalize_new_cells {block masters} {
   }
   utl::report "ECO: [llength $locked] cells are locked while new and resized cells are legalized."
 
-  detailed_placement
+  # In run 49e the legalizer left one of the second repair's buffers, on a
+  # wire that crosses a tile, unplaced at its default reach of 27 um; the
+  # reach here covers half a tile and its halo, as at the global route.
+  detailed_placement -max_displacement {100 100}
   check_placement -verbose
 
   foreach inst $locked {
