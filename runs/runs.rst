@@ -149,6 +149,16 @@ Run    Level         Stage                      WNS (ps)      TNS (ns)   Hold   
                      again, after its repair,
                      with the legalizer's
                      reach at 100 um
+49     selenge_tile  make signoff in run 47's   +71.7         0          +13.6     0         0          6,138        top_build_49.rst
+                     build folder on 9859cc7
+49     selenge_top   global route, clock        -44.6         -0.055     -12.1     0         not run    not kept     top_build_49.rst
+                     leaves split
+49     selenge_top   detailed route, before     -72.7         -0.098     -16.1     0         0          not kept     top_build_49.rst
+                     its ECO
+49e    selenge_top   ECO, stopped in its        not run       not run    not run   0         not run    not kept     top_build_49.rst
+                     legalizer
+50     selenge_top   global route, scan ports   +20.8         0          -34.6     0         not run    not kept     top_build_49.rst
+                     at the nearest mouth
 =====  ============  =========================  ============  =========  ========  ========  =========  ===========  ==================================
 
 Up to run 8, timing is at global placement with ideal clocks, and the
@@ -215,4 +225,11 @@ run; its top was synthesized on commit 8ee55cc and stopped when the
 legalizer failed after the global route's repair. From commit 0c3bd93 it
 went on from that stage and was stopped in the top's detailed route; its
 top figures are the global route's, on its estimate, and its hold figures
-there are before any hold repair.
+there are before any hold repair. Run 49 is ``make signoff`` on commit 9859cc7 in run 47's build folder,
+which took the tile and the top's synthesis and global placement from run
+47 by their digests; its tile figures are from its sign-off run, its
+global-route figures from the stage's estimate, and its detailed-route
+figures from the flow's routed timing of the base. Run 50 is the top from
+its floorplan on commit 9fa3209 with run 49's synthesis and tile views, in
+a scratch folder, with the stage's estimate; hold figures at the global
+route are before any hold repair.
