@@ -1,18 +1,18 @@
 name,figure,value
 selenge_tile,bench_cycles_per_4096,576
 selenge_tile,bench_window,16
-selenge_tile,cell_area_um2,6139.05
+selenge_tile,cell_area_um2,6138.3
 selenge_tile,core_area_um2,10264.3
 selenge_tile,die_area_um2,10712.2
 selenge_tile,excepted_endpoints,0
 selenge_tile,exceptions,2
-selenge_tile,hold_slack_ns,0.013501
+selenge_tile,hold_slack_ns,0.013567
 selenge_tile,period_ns,1.111
-selenge_tile,power_mw,22.3289
-selenge_tile,setup_slack_ns,0.064463
+selenge_tile,power_mw,22.3265
+selenge_tile,setup_slack_ns,0.071661
 selenge_tile,synth_cells,41899
 selenge_tile,timed_endpoints,20998
-selenge_tile,wire_length_um,168107
+selenge_tile,wire_length_um,168070
 selenge_top,bench_cycles_per_4096,576
 selenge_top,bench_window,16
 selenge_top,cell_area_um2,10784.3
