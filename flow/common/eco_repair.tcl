@@ -237,6 +237,25 @@ proc repair_clock_pins {limit buffer_cell} {
   }
 }
 
+# Design repair with test_mode free
+# The resizer passes over a net whose driver is constant, and the flow's
+# constraints hold test_mode at 0, so the top's test_mode net was never
+# repaired: in run 51 it ran 195 um from its port buffer to the ring's reset
+# and left two pins at 390 ps against 320. Design repair lifts that hold
+# and puts it back after. The tile has no test_mode port.
+proc repair_design_free {args} {
+  set held [get_ports -quiet test_mode]
+  if {[llength $held] > 0} {
+    unset_case_analysis $held
+  }
+
+  repair_design {*}$args
+
+  if {[llength $held] > 0} {
+    set_case_analysis 0 $held
+  }
+}
+
 # Electrical, setup and hold repair on the loaded parasitics. The setup and
 # hold margins cover the change from these parasitics to the new route. Hold
 # repair keeps ECO_HOLD_SETUP_MARGIN of setup slack at every cell it adds, so
@@ -246,7 +265,7 @@ proc repair_clock_pins {limit buffer_cell} {
 # repair takes them again: one delay cell does the work of three or four
 # buffers.
 proc repair_round {} {
-  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+  repair_design_free -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
@@ -348,7 +367,7 @@ report_check_types -max_slew -max_capacitance -violators
 
 set pins_before [net_pins $block]
 set masters     [cell_masters $block]
-repair_design -slew_margin $::env(ECO_ROUTE_SLEW_MARGIN)
+repair_design_free -slew_margin $::env(ECO_ROUTE_SLEW_MARGIN)
 global_route -start_incremental
 legalize_new_cells $block $masters
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_repair.rpt
