@@ -159,6 +159,15 @@ Run    Level         Stage                      WNS (ps)      TNS (ns)   Hold   
                      legalizer
 50     selenge_top   global route, scan ports   +20.8         0          -34.6     0         not run    not kept     top_build_49.rst
                      at the nearest mouth
+50     selenge_top   detailed route, before     +27.9         0          -26.2     0         0          not kept     top_signoff_51.rst
+                     its ECO
+51     selenge_tile  make signoff in run 50's   +71.7         0          +13.6     0         0          6,138        top_signoff_51.rst
+                     build folder on a250354
+51e    selenge_top   ECO; sign-off run stopped  +32.8         0          +6.9      0         0          not kept     top_signoff_51.rst
+                     after electrical failed
+52     selenge_top   ECO with test_mode free    +32.1         0          +6.2      0         0          10,862       top_signoff_51.rst
+                     in design repair;
+                     sign-off fails ir only
 =====  ============  =========================  ============  =========  ========  ========  =========  ===========  ==================================
 
 Up to run 8, timing is at global placement with ideal clocks, and the
@@ -232,4 +241,9 @@ global-route figures from the stage's estimate, and its detailed-route
 figures from the flow's routed timing of the base. Run 50 is the top from
 its floorplan on commit 9fa3209 with run 49's synthesis and tile views, in
 a scratch folder, with the stage's estimate; hold figures at the global
-route are before any hold repair.
+route are before any hold repair. Run 50's detailed route is timed by the flow's routed
+timing. Run 51 is ``make signoff`` on commit a250354 in run 50's build
+folder, which took the top's stages through the detailed route from run 50
+by their digests; its tile figures are from its sign-off run, and run 51e's
+from the flow's routed timing. Run 52 is the top's ECO on commit acb6b1d on
+run 51's base route, with its figures from the top's sign-off run.
