@@ -153,9 +153,9 @@ The own checks ran on run 52's databases beside the top's sign-off run.
 scan-check passed (all 41 chains, 5,199 tile and 11,857 top flops) and
 xprop-check passed. The targets passed on their inputs: tile utilization
 60.2%, SLVT share 21.7% at the tile and 19.5% at the top, channels 9.936
-um, stall bound 3 cycles, stalled power 8.3% (19.3 of 232.8 mW). Each check
-but the stalled power failed on its damaged copy; the stalled power's
-damaged run had not ended when this record was written.
+um, stall bound 3 cycles, stalled power 8.3% (19.3 of 232.8 mW), and each
+check failed on its damaged copy (the stalled power at 60.2% with the
+tiles' clock gates held open).
 
 Flat timing failed hold by 0.3 ps at FF, in both modes, on one path from
 tile 2's LLR output register to the reorder buffer's capture register:
