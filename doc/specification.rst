@@ -973,7 +973,9 @@ the mouths of the channels and under the lower tiles.
 The top routes signals on M2 to M7. M8 and M9 carry only power, joined to the
 tiles' M6 supply pins and the spine's M6 straps by via stacks. Power enters
 from bumps at a pitch of 50 um for each rail, given to sign-off as feed points
-on the M9 straps.
+on the M9 straps. The VDD bumps stand at 25 + 50i um from the core's west
+edge and 25 + 50j um from its south edge; each VSS bump stands 25 um north of
+a VDD bump, in the same column.
 
 The static IR-drop limit of 3% for each rail is shared between the levels,
 whose drops add. The tile takes 1.0% and the top 2.0%. Each SRAM macro is

@@ -72,6 +72,25 @@ set_propagated_clock [all_clocks]
 # extraction is read again.
 read_extraction $::env(ECO_INPUT_SPEF)
 
+# The tile's timing views hold its late derate of 1.05 in every arc, and the
+# top's early derate of 0.95 then comes on top of it, so the top reads the
+# hold of each tile output about 5% of its clock-to-output better than flat
+# timing does: in run 52 flat timing missed hold by 0.3 ps at
+# u_tile_2/lo_llr[3], where the top read +8.1 ps. Each tile instance
+# therefore takes an early derate of 0.95 / 1.05 in place of the top's 0.95,
+# which counts its arcs at their nominal delay times 0.95. The tile has no
+# such instance.
+set tile_instances {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "selenge_tile"} {
+    lappend tile_instances [$inst getName]
+  }
+}
+if {[llength $tile_instances] > 0} {
+  set_timing_derate -early -cell_delay [expr {0.95 / 1.05}] [get_cells $tile_instances]
+}
+utl::report "ECO: [llength $tile_instances] tile instances take the early derate 0.95 / 1.05."
+
 # ------------------------------------------------------------------------------
 # Misses before the repair
 # ------------------------------------------------------------------------------
