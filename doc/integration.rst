@@ -191,6 +191,6 @@ enters from bumps at a pitch of 50 um for each rail, through feed points on
 the M9 straps. The VDD bumps stand at 25 + 50i um from the core's west edge
 and 25 + 50j um from its south edge, and each VSS bump 25 um north of a VDD
 bump; the package's bump map must match. From those feed points the block's static IR drop is 0.35% in
-the tile and 1.90% in the top (run 35), at most 2.3% together against the
-3% allowed for each rail, and the top passes its share of 2.0%. The top's figure is an estimate, because each SRAM macro is
+the tile (run 52) and 1.65% in the top (run 53), at most 2.0% together
+against the 3% allowed for each rail, and the top passes its share of 2.0%. The top's figure is an estimate, because each SRAM macro is
 assumed to draw 1.5 mW. The parent's drop adds to it.

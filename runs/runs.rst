@@ -168,6 +168,9 @@ Run    Level         Stage                      WNS (ps)      TNS (ns)   Hold   
 52     selenge_top   ECO with test_mode free    +32.1         0          +6.2      0         0          10,862       top_signoff_51.rst
                      in design repair;
                      sign-off fails ir only
+53     selenge_top   ECO with the tiles'        +34.6         0          +6.9      0         0          10,864       top_signoff_53.rst
+                     derate and the new bump
+                     plan; SIGNOFF PASS
 =====  ============  =========================  ============  =========  ========  ========  =========  ===========  ==================================
 
 Up to run 8, timing is at global placement with ideal clocks, and the
@@ -246,4 +249,6 @@ timing. Run 51 is ``make signoff`` on commit a250354 in run 50's build
 folder, which took the top's stages through the detailed route from run 50
 by their digests; its tile figures are from its sign-off run, and run 51e's
 from the flow's routed timing. Run 52 is the top's ECO on commit acb6b1d on
-run 51's base route, with its figures from the top's sign-off run.
+run 51's base route, with its figures from the top's sign-off run. Run 53 is
+the top's final stage and ECO on commit c30986b on the same base route, with
+its figures from the top's sign-off run.

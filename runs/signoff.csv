@@ -15,17 +15,17 @@ selenge_tile,timed_endpoints,20998
 selenge_tile,wire_length_um,168070
 selenge_top,bench_cycles_per_4096,576
 selenge_top,bench_window,16
-selenge_top,cell_area_um2,10862
+selenge_top,cell_area_um2,10863.7
 selenge_top,core_area_um2,115929
 selenge_top,die_area_um2,118911
 selenge_top,excepted_endpoints,46
 selenge_top,exceptions,9
-selenge_top,hold_slack_ns,0.006172
+selenge_top,hold_slack_ns,0.006905
 selenge_top,max_delays_ns,1.111
 selenge_top,period_ns,1.111
-selenge_top,power_mw,281.398
-selenge_top,setup_slack_ns,0.032073
+selenge_top,power_mw,281.405
+selenge_top,setup_slack_ns,0.034607
 selenge_top,synth_cells,66866
 selenge_top,throughput_excess_cycles,0
 selenge_top,timed_endpoints,53278
-selenge_top,wire_length_um,624840
+selenge_top,wire_length_um,624875
