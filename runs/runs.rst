@@ -171,6 +171,13 @@ Run    Level         Stage                      WNS (ps)      TNS (ns)   Hold   
 53     selenge_top   ECO with the tiles'        +34.6         0          +6.9      0         0          10,864       top_signoff_53.rst
                      derate and the new bump
                      plan; SIGNOFF PASS
+54     selenge_tile  make signoff from an       +71.7         0          +13.6     0         0          6,138        clean_build_54.rst
+                     empty build folder on
+                     efba97b
+54     selenge_top   detailed route, before     +27.9         0          -26.2     0         0          not kept     clean_build_54.rst
+                     its ECO
+54e    selenge_top   ECO; sign-off run stopped  +34.6         0          +6.9      0         0          not kept     clean_build_54.rst
+                     before it ended
 =====  ============  =========================  ============  =========  ========  ========  =========  ===========  ==================================
 
 Up to run 8, timing is at global placement with ideal clocks, and the
@@ -252,3 +259,7 @@ from the flow's routed timing. Run 52 is the top's ECO on commit acb6b1d on
 run 51's base route, with its figures from the top's sign-off run. Run 53 is
 the top's final stage and ECO on commit c30986b on the same base route, with
 its figures from the top's sign-off run.
+Run 54 is ``make signoff`` from an empty build folder on commit efba97b, on
+a new machine of the build machine's kind; its tile figures are from its
+sign-off run, and its top figures from the flow's routed timing, since the
+run was stopped before the top's sign-off run ended.
