@@ -21,8 +21,11 @@ The tile's views were written 1 h 54 min after the start, and the tile's
 sign-off run took the next 39 minutes beside the top's build. The top's
 detailed route ended 3 h 38 min after the start, and its ECO followed.
 The ECO ended 4 h 52 min after the start. The top's sign-off run, the own
-checks and flat timing then started; the run was stopped in them, so run
-54 has no sign-off verdict of the top.
+checks and flat timing then started. The run was stopped 40 minutes into
+the top's sign-off run, when 25 of its checks had passed (lock, slack,
+electrical, lvs, equiv, clocks, gatesim, power and ir among them) and none
+had failed, and drc and mutants had not ended; so run 54 has no sign-off
+verdict of the top.
 
 
 2. The tile
